@@ -49,6 +49,7 @@ TOP_CTS_ROOT ?= BUFx16f_ASAP7_75t_L
 TOP_CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 10
+TOP_SLEW_MARGIN ?= 20
 TOP_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
 TOP_TRUNK_DELAY ?= BUFx2_ASAP7_75t_L
 TOP_TRUNK_TOLERANCE ?= 12
@@ -80,7 +81,7 @@ TOP_ENV = DESIGN=ppg_top OUT=$(TOP_OUT) SDC=constraints/ppg_top_func.sdc TOP_THR
   TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HUB_PATTERN='$(TOP_HUB_PATTERN)' TOP_HUB_WIDTH=$(TOP_HUB_WIDTH) \
   SHIFT_SDC=constraints/ppg_top_shift.sdc TILE_LIB_SLOW=$(TILE_VIEWS)/ppg_tile_ss.lib TILE_LIB_FAST=$(TILE_VIEWS)/ppg_tile_ff.lib \
   TOP_CTS_ROOT=$(TOP_CTS_ROOT) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
-  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_DELAY=$(TOP_TRUNK_DELAY) \
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_DELAY=$(TOP_TRUNK_DELAY) \
   TOP_TRUNK_TOLERANCE=$(TOP_TRUNK_TOLERANCE) TOP_HUB_LEAF_BUFFER=$(TOP_HUB_LEAF_BUFFER) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -114,6 +115,7 @@ top-sources: signoff/ppg_top.sources.toml
 top-cts: $(TOP_OUT)/6_cts.odb
 top-grt: $(TOP_OUT)/7_grt.odb
 top-route: $(TOP_OUT)/8_route.odb
+top-eco: $(TOP_OUT)/9_eco.odb
 top-final: $(TOP_OUT)/6_final.odb
 top-gds: $(TOP_OUT)/6_final.gds
 top-png: $(TOP_OUT)/6_final.png
@@ -180,7 +182,11 @@ $(TOP_OUT)/7_grt.odb: $(TOP_OUT)/6_cts.odb $(call stamp,flow/top_global_route.tc
 $(TOP_OUT)/8_route.odb: $(TOP_OUT)/7_grt.odb $(call stamp,flow/top_route.tcl) $(TOP_LATE)
 	$(call top_stage,flow/top_route.tcl,SDC=$(TOP_FLOW_SDC),8_route,$(TOP_ROUTE_CPUS),$(TOP_ROUTE_THREADS))
 
-$(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v &: $(TOP_OUT)/8_route.odb $(call stamp,flow/top_final.tcl) $(TOP_LATE)
+# the last repairs and the clock's balance, on the routed and extracted database
+$(TOP_OUT)/9_eco.odb: $(TOP_OUT)/8_route.odb $(call stamp,flow/top_eco.tcl) $(TOP_LATE)
+	$(call top_stage,flow/top_eco.tcl,SDC=$(TOP_FLOW_SDC),9_eco,$(TOP_ROUTE_CPUS),$(TOP_ROUTE_THREADS))
+
+$(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v &: $(TOP_OUT)/9_eco.odb $(call stamp,flow/top_final.tcl) $(TOP_LATE)
 	$(call top_stage,flow/top_final.tcl,SDC=$(TOP_FLOW_SDC),9_final)
 
 # stream

@@ -302,8 +302,32 @@ utl::report "clock delay buffers: $delays"
 report_clock_tree 6_cts.tree
 report_hierarchy_skew 6_cts.tree
 
+# the clock network held
+# Legalisation after a repair moved the trunk's buffers by a few sites, and the incremental
+# global route then laid their nets again on any layer: in run 08 the trunk's root net ran on
+# M2 to M4 and the tiles' clock pins came out 49 to 82 ps late at SS. From here on the clock's
+# buffers stay where the balance put them (FIRM), and they and their nets are kept from repair
+# (dont_touch), so that later stages route the tree once, as it was balanced. global_connect
+# skips cells under dont_touch, so their supply pins are connected first.
+global_connect
+set held_cells 0
+set held_nets 0
+foreach net [clock_tree_nets clk_core] {
+  $net setDoNotTouch 1
+  incr held_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+utl::report "clock network held: $held_cells buffers, $held_nets nets"
+estimate_parasitics -placement
+
 # setup and hold repair at SS and FF
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 

@@ -7,7 +7,7 @@ foreach corner $corners {
   read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
   read_liberty -corner $corner $::env(TILE_LIB_[string toupper $corner])
 }
-load_stage $out/8_route.odb
+load_stage $out/9_eco.odb
 
 # final views
 # They are written before extraction, which drops the router's patches from the database.

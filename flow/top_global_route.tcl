@@ -26,36 +26,26 @@ report_clock_tree 7_grt
 report_hierarchy_skew 7_grt
 
 # repair at global route
-# Only where the routed estimate shows a miss, with the same margins as after the tree. The
-# incremental route after a round moves wires and buffers, so up to three rounds are run.
+# Where the routed estimate shows a miss, with the same margins as after the tree. The slew
+# margin stands for the detailed router's detours: in run 08, nets that met the limit here
+# came out up to 36% over it once extracted. The clock network is held (6_cts), so the
+# incremental route after a round leaves the tree's nets as they are. Up to three rounds run.
 for {set round 1} {$round <= 3} {incr round} {
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [sta::max_slew_violation_count]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0} break
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $slews == 0} break
   utl::report [format "repair at global route, round %d: setup %.1f ps, hold %.1f ps, %d slew misses" $round \
     $setup_slack $hold_slack $slews]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/7_grt.congestion_repair.rpt
   estimate_parasitics -global_routing
   report_top_stage 7_grt_repair
-}
-report_hierarchy_skew 7_grt_repair
-
-# second route
-# The incremental route leaves the nets it redoes on any layer, and after one repair round it
-# had put the tile trunk's pair nets on M2 and M3: the tiles' clock pins came out 40 to 90 ps
-# late after detailed routing. After a repair the whole design is routed again, so that the
-# clock nets keep M6 and M7.
-if {$round > 1} {
-  global_route -congestion_report_file $out/reports/7_grt.congestion_second.rpt
-  estimate_parasitics -global_routing
-  report_top_stage 7_grt_second
-  report_hierarchy_skew 7_grt_second
+  report_hierarchy_skew 7_grt_repair
 }
 
 check_placement -verbose
