@@ -211,6 +211,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# paths into the tiles
+# The tile's Liberty view times its inside paths without the 5% derates that flat timing puts
+# on them, and with its own idea of the slew at its pins: in run 09 flat timing through the
+# hierarchy read the hubs' paths into u_tile_2 49 ps worse than the view did (-19.4 ps against
+# +29.4 ps). For this session's repair alone, the tiles' clock pins take 60 ps of setup
+# uncertainty beyond the SDC's 27 ps, so that the repair gives those paths the margin that the
+# view hides. Sign-off and the final stage read the SDC as it is.
+set tile_clock_pins [get_pins u_tile_*/clk_core]
+if {[llength $tile_clock_pins] != [llength $tiles]} {
+  utl::error FLW 99 "found [llength $tile_clock_pins] tile clock pins for [llength $tiles] tiles"
+}
+set tile_slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set_clock_uncertainty -setup [expr {27 + 60}] $tile_clock_pins
+utl::report [format "paths into the tiles: worst setup slack %.1f ps with the SDC's uncertainty, %.1f ps with 60 ps more at the tiles" \
+  $tile_slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # repairs on the extracted parasitics
 # Slew and capacitance first, with the same margin as at global route, then setup and hold.
 # Nets that a repair creates or changes are estimated from placement.
