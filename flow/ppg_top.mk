@@ -195,9 +195,9 @@ $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v &: $(TOP_OUT)
 # left empty, and the tile's cell is the routed tile's own GDS. The technology file's LEF
 # paths are relative to the DEF's folder, so a copy of the platform's .lyt is written there.
 # Any warning of the stream fails the stage, and removes the GDS, but for these: blockages on
-# layers without a GDS layer, the DEF's finer units, the memory's empty cell, and a path whose
-# end segment is shorter than its width, which KLayout draws joined with its neighbour (the
-# same shapes; sign-off compares every wire of the database with the GDS).
+# layers without a GDS layer, the DEF's finer units and the memory's empty cell. KLayout's
+# "Joining path ... short-edged" is not among them: in run 12 the two wires it named were
+# missing from the GDS.
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def $(TILE_LAYOUT)
 	@echo klayout def2stream.py
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -208,7 +208,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def $(TILE_LAYOUT)
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/logs/9_gds.log 2>&1 || { tail -30 $(TOP_OUT)/logs/9_gds.log; exit 1; }
 	@! grep -i -E "error|warning" $(TOP_OUT)/logs/9_gds.log \
-	  | grep -v -E "purpose 'BLK'|DEF UNITS does not match|fakeram_256x128|Joining path .* short-edged" || { rm -f $@; exit 1; }
+	  | grep -v -E "purpose 'BLK'|DEF UNITS does not match|fakeram_256x128" || { rm -f $@; exit 1; }
 
 $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def $(call stamp,flow/layout_png.py)
 	@echo klayout layout_png.py

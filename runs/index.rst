@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. WNS, TNS and hold are at SS (hold at FF where the run
 has a fast corner), in ps. Overflow is the global router's, DRC the detailed router's count. Runs 06
-and 07 are the tile's sign-off runs, which gave SIGNOFF PASS; run 08 is the top's first full sign-off.
+and 07 are the tile's sign-off runs, which gave SIGNOFF PASS; run 08 is the top's first full sign-off,
+run 09 the top's first SIGNOFF PASS, and run 10 the layout that the README's figures come from
+(rebuilt exactly by ``make signoff`` from a clean checkout in run 13).
 
 === ================================ ======= ====== === ===== ======== === ======== ====== ==================================
 run level and stage                  commit  WNS    TNS hold  overflow DRC area um2 cells  record
@@ -16,4 +18,9 @@ run level and stage                  commit  WNS    TNS hold  overflow DRC area 
 06  tile, routed, sign-off pass      0fc9e88 +2.3   0   +10.6 0        0   5,120    34,297 ``06_tile_clock_route_runs.rst``
 07  tile, credit pin on M6, sign-off dfe409f +5.0   0   +7.0  0        0   5,047    33,652 ``07_tile_credit_pin.rst``
 08  top, routed, full sign-off      271f304 -15.5  -24 -37.4 0        0   3,031    19,563 ``08_top_first_full_pass.rst``
+09  top, ECO stage, sign-off pass   c7136e3 +10.8  0   +9.5  0        0   3,098    19,818 ``09_top_clock_held_eco.rst``
+10  top, ECO margin at tiles, pass  0337864 +12.1  0   +3.7  0        0   3,097    19,810 ``10_top_tile_input_margin.rst``
+11  top, pair buffers BUFx12f, fail  4968a28 +6.6   0   +0.8  0        0   3,232    19,814 ``11_top_tile_load_buffers.rst``
+12  top, second ECO round, LVS fail  4968a28 +10.2  0   +1.4  0        0   3,233    19,827 ``12_top_eco_second_round.rst``
+13  both, make signoff, clean clone  0337864 +12.1  0   +3.7  0        0   3,097    19,810 ``13_clean_make_signoff.rst``
 === ================================ ======= ====== === ===== ======== === ======== ====== ==================================

@@ -14,15 +14,16 @@ control block, M5 and M6 power straps, the 200 output pins along the south edge 
 
 ![routed top](runs/ppg_top_final.png)
 
-The routed top (run 08): eight tiles in a row with their notches open to the south edge, the top's
+The routed top (run 13, the same layout as run 10): eight tiles in a row with their notches open to the south edge, the top's
 logic and both SRAMs in the centre column, the broadcast strip and hubs along the north.
 
 ## Targets and measured figures
 
-The tile is signed off: `signoff run signoff/ppg_tile.toml` gives SIGNOFF PASS (run 07, flow of commit
-dfe409f, tile RTL unchanged since 0fc9e88). The top is routed to GDS and has had a full sign-off run,
-which is not passed: slew, setup and hold at the top and the skew through the hierarchy miss (run 08,
-see below). The design as a whole is therefore not signed off.
+Both levels are signed off by the project's sign-off command: `signoff run signoff/ppg_tile.toml`
+gives SIGNOFF PASS (run 07, flow of commit dfe409f, tile RTL unchanged since 0fc9e88), and
+`signoff run signoff/ppg_top.toml` gives SIGNOFF PASS (run 10, flow of commit 0337864). The
+project's own checks (`make checks`) are listed in the table with their results; what they still
+miss is under "What is open".
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -42,16 +43,16 @@ see below). The design as a whole is therefore not signed off.
 | symbols per credit | 20 | 20 | 07, dfe409f and 08 |
 | broadcast to SerDes latency | at most 10 cycles | 8 | 07, dfe409f |
 | latency spread over tiles | 0 | 0 | top bench, 03656db |
-| top setup at SS, routed | 888.9 ps, 5% OCV | -15.5 ps, 2 endpoints (pending) | 08, 271f304 |
-| top hold at FF, routed | 0 ps or more | -37.4 ps, 19 endpoints (pending) | 08, 271f304 |
-| top slew | at most 320 ps | 434 ps at 108 pins at SS (pending) | 08, 271f304 |
-| skew through the hierarchy | at most 100 ps | 159.7 ps at SS, 177.1 ps at FF (`make checks`, pending) | 08, 271f304 |
-| flat timing through the hierarchy | 0 ps or more | setup -34.9 ps at SS, hold -2.5 ps at FF (`make checks`, pending) | 08, 271f304 |
-| SLVT share, top | at most 32% | 0.4% (`make checks`) | 08, 271f304 |
-| top static IR drop at virus power | 2.0% | passed in sign-off; 1.63% on VDD at the tile pins (`make checks`) | 08, 271f304 |
-| drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD) | 08, 271f304 |
-| scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 08, 271f304 |
-| top DRC and LVS, routed | none beyond a stock block's | 0 router violations, DRC and LVS pass | 08, 271f304 |
+| top setup at SS, routed | 888.9 ps, 5% OCV | +12.1 ps (centre column); recovery +2.8 ps on `rst_core_n` | 10, 0337864; 13 |
+| top hold at FF, routed | 0 ps or more | +10.2 ps | 10, 0337864; 13 |
+| top slew | at most 320 ps | 296.8 ps at worst, 0 pins over | 10, 0337864; 13 |
+| skew through the hierarchy | at most 100 ps | 88.3 ps at SS, 95.0 ps at FF (`make checks`) | 10, 0337864; 13 |
+| flat timing through the hierarchy | 0 ps or more | setup -3.0 ps at SS into u_tile_2 (`make checks`, pending); hold +7.0 ps at FF | 10, 0337864; 13 |
+| SLVT share, top | at most 32% | 0.5% (`make checks`) | 10, 0337864; 13 |
+| top static IR drop at virus power | 2.0% | passed in sign-off; 1.64% on VDD at the tile pins (`make checks`) | 10, 0337864; 13 |
+| drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD) | 10, 0337864; 13 |
+| scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 10, 0337864; 13 |
+| top DRC and LVS, routed | none beyond a stock block's | 0 router violations, DRC and LVS pass | 10, 0337864; 13 |
 
 ## RTL freeze
 
@@ -61,20 +62,25 @@ review finding or a failing test, named in its commit message. CI measures cover
 
 ## What is open
 
-- Skew through the hierarchy is 160 ps at SS and 177 ps at FF (limit 100 ps). The tiles' clock pins
-  are driven by a trunk of their own, balanced against the top's register tree at clock-tree time. It
-  held until the repair at global routing, whose incremental routes moved the trunk's nets, and after
-  extraction the pins arrive 49 to 114 ps late. The same late pins cause the top's hold misses into the
-  tiles' scan inputs. The next pass needs a trunk with more repeaters, so that its delay follows the
-  corners as the register tree's does, a balance on the extracted routed database as an ECO stage, and
-  repair kept off the trunk's nets.
-- The top misses setup by 15.5 ps at SS (2 endpoints in the centre column) and slew on 108 inputs of
-  the buffers that split the broadcast between pairs of tiles, which one hub register drives over up to
-  100 um.
-- Flat timing through the hierarchy misses setup by 34.9 ps on `rst_core_n` into the reset
-  synchronizers, since the port budget counts from a mean arrival that includes the late tiles, and
-  hold by 2.5 ps into `scan_out[33]`.
-- All of these stand in `signoff/pending` with their figures.
+- Flat timing through the hierarchy misses setup by 3.0 ps at SS (TNS -3.8 ps) on a broadcast path
+  from `u_bcast_hub_west` into `u_tile_2`, which the top's sign-off passes through the tile's view.
+  The view's setup times are scalars, taken with sharp edges at the tile's pins, so the top's
+  repair does not see that the BUFx4 pair buffers drive the pins slowly (the tile's own input buffer
+  then takes 98 ps). The ECO gives the paths into the tiles 60 ps of margin, which took the miss
+  from -19.4 ps (run 09) to -3.0 ps. Making the pair buffers BUFx12f at the ECO (runs 11 and 12)
+  met the timing but left one slew miss, and with a second ECO round the stream lost two M2 wires
+  where KLayout joined paths with short end segments (LVS `gds/wires`); that flow was set aside
+  (see runs 11 and 12). The miss stands in `signoff/pending`.
+- The thinnest sign-off margin is recovery on `rst_core_n`, +2.8 ps at SS: the reset's input budget
+  counts from the mean arrival of the top's registers, which wait for the tiles, and its one-period
+  bound ignores the capture clock.
+- The ECO stage sets the tiles' margin as setup uncertainty on their clock pins, which also drops
+  the clock's 8 ps of hold uncertainty at those pins in that session, so the ECO repairs hold into
+  the tiles without it. Sign-off, which reads the SDC alone, reads hold +10.2 ps at FF.
+- Skew through the hierarchy is 95.0 ps at FF against 100 ps. The trunk's wire takes about the
+  same time at both corners while the cells are faster at FF, so the tiles stand about 55 ps later
+  relative to the top's registers at FF than at SS; a trunk with more, shorter stages would narrow
+  that.
 - Two top mutants survive (28 of 30 caught, above the bar): a stuck-at-1 on tile 7's tag parity check,
   which no input of the top can reach since the top always sends good parity (the tile bench catches
   it), and an address bit of the template reader's stale-slot marks, which only delays a
