@@ -73,7 +73,7 @@ early-tile: build/ppg_tile/5_gpl.odb
 early-top: $(TOP_EARLY)/1_synth.v
 	signoff run signoff/ppg_top.toml --early $(TOP_EARLY)/1_synth.v --out build/signoff/ppg_top.early
 
-ci: model-check bench xcheck tile-gpl tile-check early
+ci: model-check bench xcheck stream-case tile-gpl tile-check early
 
 # full sign-off
 # Both levels to GDS, the command on each level, the scan shift through every chain and the

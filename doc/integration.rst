@@ -1,89 +1,245 @@
 Integration
 ===========
 
-Organdy-PPG is delivered as the hardened top ``ppg_top``, which contains the eight lane tiles
-(``ppg_tile``), the two template SRAMs, the host port and the broadcast. The chip top connects the
-ports below and places each lane's SerDes TX control block in the notch under its tile. Port
-behaviour, packets and registers are given in the Interface document, and port budgets in the
-Specification's Port budgets section.
+Organdy-PPG is delivered as the hardened block ``ppg_top``, which contains the eight lane tiles
+(``ppg_tile``, instances ``u_tile_0`` to ``u_tile_7``, all R0), the two template SRAMs, the host port
+and the broadcast. The chip places it as one block with its SerDes TX control blocks in the eight
+notches of its south edge. Port behaviour, packets and registers are given in the Interface document,
+and the derivation of the budgets in the Specification. The figures below are those of run 13 (commit
+0337864), and each figure that the final closure run will replace is marked.
 
-Connections
------------
+Placement and outline
+---------------------
 
-=============================================== =============================================================
-port                                            connection
-=============================================== =============================================================
-``clk_core``                                    core PLL, 1.125 GHz in ``func``, 100 MHz in ``shift``
-``clk_host``                                    host clock, 500 MHz in ``func``, asynchronous to ``clk_core``,
-                                                100 MHz in ``shift``
-``rst_core_n``, ``rst_host_n``                  active low, asserted asynchronously, each for at least 16 ns
-                                                with both clocks running
-``host_in_*``, ``host_out_*``                   the chip's host packet interface on ``clk_host``
-``serdes_data_N`` (200 bits)                    TX control block of lane N
-``serdes_credit_N``                             credit from the TX control block of lane N, on ``clk_core``
-``scan_en``, ``test_mode``                      from the chip's IEEE 1149.1 test port, static in each mode
-                                                (0 in ``func``, 1 in ``shift``)
-``scan_in[35:0]``, ``scan_out[35:0]``           the chip's scan chains
-=============================================== =============================================================
+The block is 980.208 x 130.14 um and rectilinear. Its north edge faces the chip's core and
+host logic, and its south edge faces the SerDes lanes. Eight notches, each 34.56 um wide and
+38.656 um high, are cut up from the south edge, one under the south-east corner of each tile. The
+east and west edges carry no pins. The exact outline is in ``ppg_top.outline`` of the hand-off.
 
-Either reset may be asserted alone, with the outcome given in the Interface document's Resets section.
-The host port accepts no word while the logic behind it is in reset, and the first request may follow
-in the first cycle in which ``host_in_ready`` is high.
+====== ========================= ====== ========================= ====== =========================
+notch  x (um)                    notch  x (um)                    notch  x (um)
+====== ========================= ====== ========================= ====== =========================
+0      77.868 to 112.428         3      414.828 to 449.388        6      825.228 to 859.788
+1      190.188 to 224.748        4      600.588 to 635.148        7      937.548 to 972.108
+2      302.508 to 337.068        5      712.908 to 747.468
+====== ========================= ====== ========================= ====== =========================
 
-Each tile's ``tile_id`` is tied inside the top to its placement's number, so the chip top has no tile
-configuration pins to tie.
+Pins
+----
 
-Scan chains
------------
+Signal pins are on M5 on the north and south edges, and on M7 at the notch ceilings. The positions
+below are in um from the block's origin and are read from its abstract.
 
-The top has 36 chains, each within one clock domain.
+============================================= ========== ===== ======================================
+pins                                          edge       layer x (um)
+============================================= ========== ===== ======================================
+``host_in_valid``, ``host_in_last``,          north      M5    452.1 to 488.3
+``host_in_data``, ``host_in_ready``
+``rst_host_n``, ``clk_host``, ``clk_core``,   north      M5    488.8 to 491.5
+``rst_core_n``, ``scan_en``, ``test_mode``
+``host_out_*``                                north      M5    492.0 to 528.2
+``scan_out[35:0]``, ``scan_in[35:0]``         north      M5    13.8 to 969.2, each chain above its
+                                                               tile or the centre column
+``serdes_data_N[199:0]``                      south      M5    under tile N, west of notch N
+                                                               (``serdes_data_0``: 10.3 to 75.8)
+``serdes_credit_N``                           notch N    M7    east end of the notch's ceiling
+                                              ceiling          (``serdes_credit_0``: 112.376 to
+                                                               112.936, y 38.656 to 39.156)
+============================================= ========== ===== ======================================
 
-============ ===================================
-chain        flops
-============ ===================================
-``4t + c``   tile ``t``'s chain ``c`` (0 to 3)
-32 to 34     the top's ``clk_core`` flops
-35           the top's ``clk_host`` flops
-============ ===================================
+Each ``serdes_credit_N`` pin overlaps its notch by only 52 nm at the notch's north-east corner,
+since it lies in line with the tile's own one-track credit pin. The TX control block's wire must
+therefore rise on M7 against the notch's east wall.
+
+Each tile's ``tile_id`` is tied inside the top to its placement's number, so the chip has no tile
+configuration pins to tie. The tiles' other pins are internal to the block.
 
 TX control blocks
 -----------------
 
-Each tile has a notch at its south-east corner, a third of its width and height, and the top's outline
-continues each notch down through the band of port buffers to the top's south edge. The TX control
-block of lane N is placed in the notch under tile N. ``serdes_data_N`` leaves the top's south edge
-under tile N, west of the notch, and ``serdes_credit_N`` is on M7 at the east end of the notch's inner
-north edge. The
-notches are cut out of the top's LEF outline, which gives their exact size.
+The TX control block of lane N is placed in notch N. The notch is open on every layer from M1 to M9
+and contains no shape of the block, so the chip may place and route the TX control block's own cells
+and wires there freely. The chip may not route over the block anywhere else, on any layer: the
+abstract obstructs M1 to M9 over the whole outline outside the notches. ``serdes_data_N`` is reached
+from below the south edge, west of the notch.
 
-Power
------
+Power and bumps
+---------------
 
-The supply pins are 20 x 20 um pads on M9 at a 50 um pitch, the first at (25, 25) um from the top's
-origin. VDD is at the pads whose column and row indices sum to an even number and VSS at the others.
-M8 and M9 carry power only. The IR results of the hand-off assume bumps on exactly these pads, each
-feeding its whole pad area. A bump map that is shifted against this grid, or that leaves pads out,
-changes the drop at every tile placement, and the per-placement results then no longer apply.
+VDD and VSS are pins on the block's M9 straps, 2 um wide at a pitch of 6.25 um. M8 and M9 carry only
+power, and no signal of the chip may use them over the block. The drop figures assume bumps on a
+50 um grid from (25, 25) um of the block's origin, each a 20 x 20 um pad on M9 fed over its whole
+area, VDD where the column and row indices sum to an even number and VSS at the others. A bump map
+that is shifted against this grid, or that leaves pads out, changes the drop at every tile placement,
+and the results below then no longer apply.
+
+Clocks
+------
+
+``clk_core`` and ``clk_host`` each enter at one pin. The insertion delay from the pin to the registers
+is given at each corner below, as the mean over the top's registers and as the earliest and latest
+register of both levels. The top's tree drives each tile's clock pin early by the tile's own insertion
+delay.
+
+============ ====== =============== =============== ===============
+clock        corner mean (ps)       earliest (ps)   latest (ps)
+============ ====== =============== =============== ===============
+``clk_core`` SS     496.5           429.1           514.9
+``clk_core`` TT     366.2           334.1           416.7
+``clk_core`` FF     291.0           274.3           361.8
+``clk_host`` SS     88.4            83.7            94.1
+``clk_host`` TT     67.6            63.3            72.9
+``clk_host`` FF     56.4            52.1            61.8
+============ ====== =============== =============== ===============
+
+The port budgets below count from the mean arrival at the top's registers. The chip must therefore
+clock the registers that launch and capture the block's port signals one mean insertion delay after
+the edge at the block's clock pin. The worst port slacks of sign-off bound how far those registers may
+stray from that time: a chip register that is late by ``s`` takes ``s`` from the block's input setup
+slack and from its output hold slack, and one that is early takes it from the input hold and output
+setup slack.
+
+================================== ===================== ===================== ==============================
+ports                              late by at most (ps)  early by at most (ps) bound by
+================================== ===================== ===================== ==============================
+``serdes_credit_N``                117.1                 196.0                 setup at SS, hold at SS
+``serdes_data_N``                  91.9                  165.6                 hold at FF, setup at SS
+``host_in_*``, ``host_out_ready``  401.0                 51.5                  setup at SS, hold at SS
+``host_in_ready``, ``host_out_*``  91.8                  701.0                 hold at FF, setup at SS
+================================== ===================== ===================== ==============================
+
+The input hold figures are taken at SS, since sign-off's hold report at FF gives the slack of the
+outputs only. The hold margin of an input at FF is smaller and was not extracted.
+
+The two clocks are asynchronous to each other, and the chip needs no skew between them.
+
+Port budgets
+------------
+
+Both modes count from the mean clock arrival at the top's registers. Every input is driven by a
+BUFx4 and every output loaded with 4 fF in sign-off.
+
+================================================== ===================================== ==============================
+ports                                              ``func``                              ``shift`` (both clocks 10 ns)
+================================================== ===================================== ==============================
+``host_in_valid``, ``host_in_last``,               input 1.0 ns on ``clk_host``          input 3.0 ns on ``clk_host``
+``host_in_data``, ``host_out_ready``
+``host_in_ready``, ``host_out_*``                  output 0.9 ns on ``clk_host``         output 3.0 ns on ``clk_host``
+``serdes_credit_N``                                input 320 ps on ``clk_core``          input 3.0 ns on ``clk_core``
+``serdes_data_N``                                  output 320 ps on ``clk_core``         output 3.0 ns on ``clk_core``
+``scan_in[34:0]``, ``scan_out[34:0]``              320 ps on ``clk_core``                3.0 ns on ``clk_core``
+``scan_in[35]``, ``scan_out[35]``                  320 ps on ``clk_host``                3.0 ns on ``clk_host``
+``rst_core_n``, ``rst_host_n``                     asynchronous, bounded to 888.9 ps     held at 1
+``scan_en``, ``test_mode``                         held at 0                             held at 1
+================================================== ===================================== ==============================
+
+Resets
+------
+
+``rst_core_n`` and ``rst_host_n`` are active low and may be asserted at any time, without reference to
+either clock. Each must be asserted for at least 16 ns with both clocks running, and either may be
+asserted alone. A reset of either domain stops both crossing FIFOs: ``host_in_ready`` and
+``host_out_valid`` fall on the second or third ``clk_host`` edge after assertion, and
+``host_in_ready`` rises again only when both domains have left reset. A reset of ``clk_core`` alone
+stops every lane and closes any open response with one word that has ``host_out_last`` set and the
+code ``RESET_CUT``, and the host side discards an open request through its last word. A reset of
+``clk_host`` alone restarts the host port at a packet boundary. The first request may follow in the
+first cycle in which ``host_in_ready`` is high. The Interface document's Resets section gives the full
+outcome.
+
+Scan
+----
+
+The block has 36 scan chains of the kit's SDFH flops, each within one clock domain. The flops have
+only an inverted output, so some chains invert.
+
+============= ======================= ========== ============ ==============
+chain         flops                   length     inverted     clock
+============= ======================= ========== ============ ==============
+``4t``        tile ``t``'s chain 0    908        no           ``clk_core``
+``4t + 1``    tile ``t``'s chain 1    909        yes          ``clk_core``
+to ``4t + 3`` to chain 3
+32, 33        the top's own           775        yes          ``clk_core``
+34            the top's own           776        no           ``clk_core``
+35            the top's own           632        no           ``clk_host``
+============= ======================= ========== ============ ==============
+
+To shift, ``test_mode`` and ``scan_en`` are set to 1 and held static, both clocks run at 10 ns
+(100 MHz), and each chain takes ``scan_in`` and gives ``scan_out`` on its own clock's rising edge.
+The longest chain needs 909 shift cycles, 9.09 us. The clock gates pass the clock while ``scan_en``
+is 1, so every flop shifts. The shift mode is timed with both resets released.
+
+Power and drop
+--------------
+
+Power is taken at TT from the bench's runs on the routed netlists. The SRAMs are counted at 5 mW each,
+an estimate from their abstract model.
+
+============================================= ========================
+workload                                      power
+============================================= ========================
+tile, power virus                             33.7 mW (run 18)
+tile, sustained PRBS31                        28.7 mW (layout of run 07)
+top with eight tiles, power virus             323.8 mW (run 17)
+============================================= ========================
+
+The static drop at each tile placement is the top's drop at the tile's pins plus the tile's own drop,
+at 1.25 times virus power, against the limit of 3.0% (run 17).
+
+============ ============== ============== ============== ==============
+placement    VDD top (%)    VDD sum (%)    VSS top (%)    VSS sum (%)
+============ ============== ============== ============== ==============
+``u_tile_0`` 1.279          1.933          1.095          1.643
+``u_tile_1`` 1.066          1.667          1.254          1.842
+``u_tile_2`` 1.063          1.663          1.171          1.738
+``u_tile_3`` 1.626          2.367          1.094          1.643
+``u_tile_4`` 1.213          1.851          1.084          1.630
+``u_tile_5`` 1.505          2.216          1.143          1.703
+``u_tile_6`` 1.365          2.041          1.236          1.820
+``u_tile_7`` 1.352          2.024          0.889          1.386
+============ ============== ============== ============== ==============
+
+The tile's own drop is 0.268% on VDD and 0.220% on VSS at virus power. The worst placement is
+``u_tile_3`` on VDD, 2.367% (run 17, ``make checks``).
 
 Hand-off
 --------
 
-================================ ==================================================================
-item                             contents
-================================ ==================================================================
-GDS                              ``ppg_top`` with the tiles and SRAMs, and ``ppg_tile`` alone
-LEF                              both levels, with the rectilinear outlines and the notches
-Liberty                          timing models of both levels at the sign-off corners
-netlist                          Verilog netlists of both levels, with scan inserted
-SPEF                             extracted parasitics of both levels for each corner
-SDC                              constraints of both levels for ``func`` and ``shift``
-IR results                       static drop on VDD and VSS for each of the eight tile placements
-virus activity                   switching activity of the power-virus run
-================================ ==================================================================
+``make handoff`` writes the views of both levels from the built layouts into ``build/handoff``, with
+a MANIFEST of sha256 sums and a README.txt. ``make handoff-check`` reads them back.
 
-Estimates
----------
+=============================== ====================================================================
+item                            contents
+=============================== ====================================================================
+GDS                             ``ppg_top`` with the tiles and SRAMs, and ``ppg_tile`` alone
+LEF and outline                 abstracts of both levels, and their rectilinear outlines as lists of
+                                corners (the kit's technology LEF has no OVERLAP layer)
+Liberty                         timing models of both levels at SS, TT and FF, one corner each,
+                                with the clock insertion delays
+netlist                         the routed netlist of each level, with fill and tap cells, and one
+                                without them for simulation
+SPEF                            sign-off's extraction of each level at SS, TT and FF
+SDC                             constraints of both levels for ``func`` and ``shift``
+drop                            the table above, and a map of the top's drop
+virus activity                  SAIF of the tile's netlist over the virus window of the tile bench
+                                (34 ns to 1,820 ns)
+=============================== ====================================================================
 
-The SRAM is the kit's ``fakeram_256x128``, an abstract model. Its power is taken as 5 mW per SRAM, and
-every power and IR figure of the top includes that estimate. Its only timing view is typical, so the
-slack of paths to and from the SRAMs is an estimate at every corner.
+Estimates and what was not checked
+----------------------------------
+
+The SRAM is the kit's ``fakeram_256x128``, an abstract model with a typical timing view only. Every
+corner of the top's timing models times the SRAM paths on that view, and every power and drop figure
+of the top includes the 5 mW estimate per SRAM.
+
+The timing models hold one nominal arc per pin pair, to which the chip applies its derates. Timed in
+a design of one instance at SS, they agree with the flat timing of the top's ports within 7.3 ps for
+setup at the outputs. For setup at the inputs and for hold they read up to 37 ps better, and up to
+107 ps better for hold at ``host_in_ready`` and ``host_out_valid``, since one arc cannot hold
+both the early and the late path. The chip's hold
+margin at the block's ports must be taken from the budgets above, not from the models. The models
+also list VDD and VSS as plain inputs.
+
+Not checked: capture at speed with ``test_mode`` at 1 and ``scan_en`` at 0, which no mode times; the
+drop under a bump map other than the grid above; the chip's own routing at the notch corners.
+

@@ -316,6 +316,40 @@ sent once the line is written and no copy of the old line is left in the reader,
 issued after the response carries the new line. Words issued between the request and the response may
 carry the old or the new line. Lines keep their content through resets.
 
+Template write response time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response of a ``TEMPLATE_WRITE`` is valid on the host port at most 3 ``clk_host`` cycles plus
+``11 + m`` ``clk_core`` cycles after the later of two ``clk_host`` edges: the edge that accepts the
+request's last word, and the edge that takes the last word of the previous response. ``m`` is the
+longest run of ``clk_core`` cycles in which the pacer's reference lane makes ten steps, which is 10 with
+a credit in every cycle (``PACE_SKIP`` 0) and ``10 + ceil(10 / (PACE_SKIP - 1))`` otherwise.
+
+The wait comes from the copies of the old line in the reader. The reader holds at most three lines,
+counting a read in flight, and four template words (800 bits) use up all three. The write waits for a
+free SRAM cycle for at most four cycles, because the reader reads a line only when the words it issues
+cross into the next one, and five words (1,000 bits) cross at most four line boundaries. With
+``MARKER_SYMBOLS`` 32, any ten consecutive steps of the reference lane take at least four words. The
+steps that take none are ``P1``, ``P2``, ``IDLE``, an ``E0`` that the payload residue covers, and ``E0``
+and ``S1`` of a marker pair. A larger ``MARKER_SYMBOLS`` adds steps without a word, and ``m`` must then
+be derived again.
+
+============================================================== ============= ============
+part                                                           ``clk_core``  ``clk_host``
+============================================================== ============= ============
+last word across the receive FIFO into its output register     3
+word taken by the decoder, request executed                    2
+write waits for a free SRAM cycle                              at most 4
+old copies issued (four words in ten steps), stale flag clears at most m + 1
+response written into the response FIFO                        1
+response across the response FIFO onto the port                              3
+total                                                          11 + m        3
+============================================================== ============= ============
+
+The bound is 24.7 ns with a credit in every cycle (``m`` = 10), 25.6 ns at ``PACE_SKIP`` 18 (``m`` = 11)
+and 33.6 ns at ``PACE_SKIP`` 2 (``m`` = 20). A write to a line that is not in the reader, or written while
+the lanes are stopped, does not wait for copies.
+
 Pacer
 -----
 

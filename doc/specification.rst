@@ -139,7 +139,7 @@ S     PRBS step: each of the 200 output bits and 31 next-state bits is a  about 
 G     5-position shift of the payload residue, marker multiplexer,        about 5
       demand decode to the buffer read and the source's clock gate
 E     the encoder loop (below)                                            11 to 13, plus fan-out
-M     7-position merge multiplexer, parity or message select            about 4
+M     7-position merge multiplexer, parity or message select              about 4
 P     Gray mapping and the first four levels of the mod-4 prefix          about 9
       (Sklansky), within groups of 16 PAM4 symbols
 O     last three prefix levels, subtraction of the carried symbol and     about 9
@@ -305,6 +305,13 @@ The L covers 8/9 of its bounding square. For a cell area ``A`` at 52% utilizatio
 ``a = sqrt(9 A / (8 x 0.52))``. The estimated cell area of about 4,600 um2 gives ``a`` near 100 um and a
 notch of about 33 um. The outline is set from the cell area of the first synthesis.
 
+Utilization is measured at placement, after timing repair and detailed placement and before the
+clock tree, as the area of the standard cells and taps over the area of the L's rows, which cover its
+core exactly. Taps count because the growth from synthesis to placement that sized the outline
+includes them, and fill and decap cells do not count. The figure must lie within one point of 52%
+(51% to 53%). The routed layout's figure is higher, since the clock tree and later repair add cells,
+and is reported beside it without a limit.
+
 Data flows north to south. Ingress, configuration and the template buffer lie along the north edge,
 the source and gearbox below them, and the two encoders across the full width of the middle third. The
 merge, the PAM4 mapping and the output register fill the south-west two thirds, above the 200 output
@@ -400,6 +407,11 @@ fixed. Each level is judged at virus power against its own share. For each place
 tile pins from the top's run is added to the tile's own drop, and the sum is held to 2.4% for all
 eight placements.
 
+In the top's run every tile copy draws the virus power of the tile's own sign-off run, and the
+per-placement check fails where a copy draws any other. Each SRAM draws the 5 mW estimate on top of
+the power that its abstract model's Liberty gives for the virus activity (about 3.2 mW), so the SRAMs'
+part of the top's drop is an estimate.
+
 The power virus runs all eight lanes with a credit every cycle, markers on, and a user template chosen
 to maximize the toggling of the encoders' parity state. Its tile power is compared with that of the
 sustained PRBS31 workload.
@@ -448,3 +460,92 @@ top's.
 Every switching top port has its own buffer in the top next to its pin. The asynchronous resets and the
 paths between ``clk_host`` and ``clk_core`` are bounded by ``set_max_delay`` to one ``clk_core`` period,
 with the hold check removed.
+
+Tile boundary
+-------------
+
+The top times the tile through Liberty views written from the routed tile, one corner in each
+session. Each view carries the tile's insertion delay in its arcs. OpenSTA's ``write_timing_model``
+leaves the SDC's derates out of the setup and hold values at the inputs, while flat timing applies
+them to the tile's input paths and clock tree, so each input's values are raised by the difference
+between its slacks without and with the derates (27 to 35 ps of setup at SS on the broadcast
+inputs).
+
+The tile is closed with a BUFx4 driving each input and 4 fF on each output, which is what the top
+puts at its pins. Its views are written without the driving cell, whose delay the top times itself,
+and with the bound below on the edge at each input instead. Each view gives the top the bounds as
+the pins' ``max_transition`` and ``max_capacitance``, so that the top's repair and sign-off hold
+them.
+
+======================================= ===================== =============================================
+pins                                    bound                 held in the top by
+======================================= ===================== =============================================
+every input but ``clk_core``            edge at most 40 ps    a BUFx4 of its own one row above each pin
+                                        at SS                 (``serdes_credit``: its port buffer)
+every output                            load at most 4 fF     a BUFx4 of its own one row above each pin
+                                                              (``serdes_data``: the pin's wire to its port
+                                                              buffer in the band)
+``clk_core``                            none in the view      a leaf of the tile trunk beside the pin
+======================================= ===================== =============================================
+
+A pair buffer that drove two tiles' pins over 56 um each gave edges of 70 to 230 ps at the broadcast
+pins and 90 ps at the clock pins (run 10), which the views then took as sharp.
+
+Verification
+------------
+
+The tile and the top each have a self-checking testbench (``ppg_tile_tb`` and ``ppg_top_tb``), written
+from the Interface document and checked against the reference model's vectors in ``tests/cases``. The
+sign-off command runs each bench on the RTL and on the netlists, and judges its line and branch coverage
+and the share of mutants that it catches. A run is named by its ``+test`` argument.
+
+============== ===============================================================================================
+top bench run  checks
+============== ===============================================================================================
+``workload``   sustained PRBS31 on every lane at 17 credits in 18, symbols per credit, then the broadcast
+               latency of template lanes with a credit every cycle
+``virus``      the power-virus template and markers against the reference vectors, and configuration packets
+               that pass during the virus
+``template``   buffer levels in all 18 credit phases, a template of 256 lines, lines written while they are
+               streamed, and the longest ``TEMPLATE_WRITE`` response
+``config``     each lane's settings against the reference vectors, refused requests, flags, settings written
+               during streaming, start and stop
+``resets``     each reset alone and both together, in mid-traffic, at the minimum length and in each cycle of a
+               transfer between the clocks (seeds 1 and 2)
+``credit``     irregular, stopped and excess credit, and the underrun and overrun flags
+============== ===============================================================================================
+
+Template write response time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``TEMPLATE_WRITE`` response is timed at the host port against the bound of the Interface document,
+with the ``PACE_SKIP`` that is active when the request is sent. A response after a reset or a cut
+response is not timed, since responses then no longer pair with requests one by one. The ``template``
+run drives the worst case. A template of one line is streamed with markers every pair, so that every
+reader slot and the read in flight hold that line, and 50 writes to it are sent at ``PACE_SKIP`` 0 and 50
+at ``PACE_SKIP`` 18. Each request goes out 20 to 29 cycles ahead of a pair boundary, each lead for five
+boundaries in a row, so that the writes meet the parity and marker events, where the wait is longest,
+at every position of the 272-word pattern. A stale mark held in the wrong reader slot delays such a
+response by several ``clk_core`` cycles, which takes the longest response past the bound.
+
+Broadcast tag parity
+~~~~~~~~~~~~~~~~~~~~
+
+No input of the top can put a tag with wrong parity on a tile's ``bcast_data``, so the tiles' parity
+check (``tag_good`` in ``ppg_bcast_rx``) is tested in the tile bench alone. The issue register computes
+the parity bit from the other seven tag bits in every cycle, and both it and the hub registers reset the
+tag to the idle value 0x01 with the core reset. The hubs drive the tiles' ``rst_core_n`` from a register
+beside the tag's, so a tile leaves reset with the idle tag on its pins. ``scan_en`` only opens clock
+gates, and none of them clocks a tag register. ``test_mode`` is not used by the RTL, and ``scan_in``
+reaches no flop before the flow stitches the chains. A mutant that holds ``tag_good`` of one tile at 1
+therefore changes no output of the top, and the top bench cannot catch it. The tile bench catches it in
+its ``config`` and ``template`` runs, which send a configuration packet and template words with a wrong
+tag and expect them to be ignored and ``parity_error`` to be set.
+
+Broadcast latency
+~~~~~~~~~~~~~~~~~
+
+The top bench takes the cycle in which each template word is on the tiles' ``bcast_data`` pins from the
+pacer's schedule, counted from the start tag, which every lane must show in the same cycle. It does not
+probe the pins. The mutant runs simulate the top flattened, where the tiles' ports no longer exist, and a
+bench may not reach inside the design. The tile bench measures the latency at its own ``bcast_data`` pins.

@@ -7,10 +7,10 @@ CHECK_THREADS ?= 3
 # the Makefile's default goal is restored at the end
 checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: checks-always checks check-flat-timing check-skew check-slvt check-utilization check-placement-ir
+.PHONY: checks-always checks check-flat-timing check-skew check-boundary check-slvt check-utilization check-placement-ir ir-map
 
 checks:
-	@status=0; for check in flat-timing skew slvt utilization placement-ir; do \
+	@status=0; for check in flat-timing skew boundary slvt utilization placement-ir; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; exit $$status
 
@@ -85,6 +85,35 @@ check-flat-timing: $(FLAT_SESSIONS)
 check-skew: $(SKEW_SESSIONS)
 	$(call judge,$(SKEW_SESSIONS:.timing=.skew))
 
+# tile pins: the views against flat timing
+# Each tile pin's worst slack in the top timed through the tile's views, as sign-off times it,
+# against flat timing through the hierarchy, on paths between registers, at SS for setup and at
+# FF for hold. The views may be stricter, since they take the bound on the input edge, and may be
+# kinder by at most the tolerance. Hold at the outputs is printed but not judged: a view's output
+# arc is the latest path, which the top also reads as the earliest (12.5 ps kinder in run 13), and
+# flat timing's hold check covers those paths.
+BOUNDARY_TOLERANCE_PS ?= 3
+BOUNDARY_SESSIONS = $(foreach corner,SS FF,$(CHECKS)/flat/ppg_top.views.$(corner).boundary)
+boundary_view = $(TOP_OUT)/tile/ppg_tile_$(subst S,s,$(subst F,f,$(1))).lib
+
+# The views are read where the top's flow wrote them and are no prerequisite, so that the
+# check never writes them; the sessions run every time.
+$(CHECKS)/flat/ppg_top.views.%.boundary: checks-always $(foreach corner,SS FF,$(filter $(CHECKS)/%,$(call check_liberty,$(corner))))
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "tile views: ppg_top func $*"
+	@DESIGN=ppg_top CORNER=$* RESULT=$(basename $@) NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+	  LIBERTY="$(call check_liberty,$*) $(call boundary_view,$*)" SPEF=$(TOP_SIGNOFF)/parasitics/$*.spef \
+	  SDC=constraints/ppg_top_func.sdc flock $(CHECKS)/flat/session.lock taskset -c $(CHECK_CPUS) \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/boundary_views.tcl > $(basename $@).log 2>&1 || true
+
+check-boundary: $(BOUNDARY_SESSIONS) $(CHECKS)/flat/ppg_top.func.SS.timing $(CHECKS)/flat/ppg_top.func.FF.timing
+	@status=0; for corner in SS:all FF:input; do \
+	  $(PYTHON) scripts/boundary_compare.py --flat $(CHECKS)/flat/ppg_top.func.$${corner%:*}.boundary \
+	    --views $(CHECKS)/flat/ppg_top.views.$${corner%:*}.boundary --label "ppg_top func $${corner%:*} tile pins" \
+	    --tolerance $(BOUNDARY_TOLERANCE_PS) --judge $${corner#*:} || status=1; \
+	done; exit $$status
+
 # SLVT share at each level, the top's own cells only
 SLVT_LIMIT_PCT ?= 32
 
@@ -92,33 +121,46 @@ check-slvt:
 	@tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) \
 	  ppg_tile $(TILE_SIGNOFF)/layout/final.v ppg_top $(TOP_SIGNOFF)/layout/final.v
 
-# utilization of the L at the final layout, and at placement by the floorplan check
+# utilization of the L at placement, with the final layout's figure beside it
 UTILIZATION_TARGET ?= 52
-UTILIZATION_TOLERANCE ?= 5
+UTILIZATION_TOLERANCE ?= 1
 TILE_PLACE_ODB ?= build/ppg_tile/6_place.odb
 
 check-utilization:
 	@mkdir -p $(CHECKS)
 	@status=0; \
-	ODB=$(TILE_SIGNOFF)/layout/final.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
-	  UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) taskset -c $(CHECK_CPUS) \
-	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/tile_utilization.tcl \
+	PLACE_ODB=$(TILE_PLACE_ODB) FINAL_ODB=$(TILE_SIGNOFF)/layout/final.odb \
+	  UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/tile_utilization.tcl \
 	  > $(CHECKS)/utilization.log 2>&1 || status=1; \
-	grep -E '^(ok|MISS|  )' $(CHECKS)/utilization.log || { echo "MISS utilization: no result, see $(CHECKS)/utilization.log"; status=1; }; \
-	ODB=$(TILE_PLACE_ODB) taskset -c $(CHECK_CPUS) \
-	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/check_floorplan.tcl \
-	  > $(CHECKS)/utilization_place.log 2>&1; \
-	line=$$(grep -E "^(ok|MISS) +placement: .* rows used" $(CHECKS)/utilization_place.log); \
-	if [ -z "$$line" ]; then echo "MISS utilization at placement: no figure, see $(CHECKS)/utilization_place.log"; status=1; \
-	else echo "$$line (taps included), in $(TILE_PLACE_ODB)"; case "$$line" in MISS*) status=1;; esac; fi; \
+	grep -E '^(ok|MISS|  )' $(CHECKS)/utilization.log || status=1; \
+	grep -q '^ok .*utilization at placement' $(CHECKS)/utilization.log || status=1; \
+	grep -q 'utilization at the final layout: [0-9]' $(CHECKS)/utilization.log || status=1; \
+	if [ $$status != 0 ]; then echo "MISS utilization: see $(CHECKS)/utilization.log"; fi; \
 	exit $$status
 
 # drop at each placement of the tile: the top's at its pins plus the tile's own
 IR_LIMIT_PCT ?= 3.0
 IR_SCALE ?= 1.25
 
+PLACEMENT_IR = $(PYTHON) scripts/placement_ir.py --top $(TOP_SIGNOFF) --tile $(TILE_SIGNOFF) --copies $(TILE_COPIES) \
+  --supply 0.7 --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT)
+
 check-placement-ir:
-	@$(PYTHON) scripts/placement_ir.py --top $(TOP_SIGNOFF) --tile $(TILE_SIGNOFF) --copies $(TILE_COPIES) \
-	  --supply 0.7 --scale $(IR_SCALE) --limit $(IR_LIMIT_PCT)
+	@$(PLACEMENT_IR)
+
+# the same table for the documents, and a picture of the top's drop
+IR_MAP_DIR ?= $(CHECKS)/ir_map
+
+ir-map:
+	@mkdir -p $(IR_MAP_DIR)
+	@rm -f $(IR_MAP_DIR)/placement_ir.rst $(IR_MAP_DIR)/ir_map.png
+	@status=0; \
+	$(PLACEMENT_IR) --table $(IR_MAP_DIR)/placement_ir.rst || status=1; \
+	taskset -c $(CHECK_CPUS) klayout -zz -rd ir_top=$(TOP_SIGNOFF) -rd ir_tile=$(TILE_SIGNOFF) -rd ir_copies=$(TILE_COPIES) \
+	  -rd ir_png=$(IR_MAP_DIR)/ir_map.png -r scripts/ir_map.py || status=1; \
+	for file in placement_ir.rst ir_map.png; do \
+	  test -s $(IR_MAP_DIR)/$$file || { echo "MISS ir map: no $(IR_MAP_DIR)/$$file"; status=1; }; \
+	done; exit $$status
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -1,18 +1,143 @@
-.PHONY: handoff
+.PHONY: handoff handoff-files handoff-check
 
 # hand-off views
-# Both levels' layouts, netlists, parasitics and constraints, the tile's abstract and timing
-# views, the per-placement drop and the virus activity, in one folder for the chip's top.
-HANDOFF = build/handoff
+# Both levels' layouts, abstracts, timing models, netlists, parasitics and constraints, the
+# per-placement drop, the virus activity and the power, in one folder for the chip's top.
+# The rule works from the built and signed-off layouts as they stand, and remakes none of
+# them: databases, streams and the tile's views (which the top was built and signed off
+# with) are taken as old, and only views that are missing or out of date are written.
+HANDOFF ?= build/handoff
+HANDOFF_VIEWS ?= build/handoff_views
+HANDOFF_CPUS ?= 5-7
+HANDOFF_THREADS ?= 3
+HANDOFF_RUN ?= commit $(shell git rev-parse --short HEAD)
+HANDOFF_CORNERS = ss tt ff
 
-handoff: tile top virus-activity
-	@mkdir -p $(HANDOFF)/ppg_tile $(HANDOFF)/ppg_top
-	cp $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(HANDOFF)/ppg_tile/
-	cp $(TILE_VIEWS)/ppg_tile.lef $(TILE_VIEWS)/ppg_tile_ss.lib $(TILE_VIEWS)/ppg_tile_tt.lib $(TILE_VIEWS)/ppg_tile_ff.lib \
+# the levels' builds, as flow/ppg_tile.mk and flow/ppg_top.mk name them, since this file is
+# read ahead of them
+TILE_BUILD ?= build/ppg_tile
+TOP_OUT ?= build/ppg_top
+TILE_VIEWS ?= $(TOP_OUT)/tile
+TILE_SIGNOFF ?= build/signoff/ppg_tile
+TOP_SIGNOFF ?= build/signoff/ppg_top
+POWER_OUT ?= build/signoff/ppg_tile.power
+
+HANDOFF_LAYOUTS = $(addprefix $(TILE_BUILD)/6_final.,odb gds v def spef) $(addprefix $(TOP_OUT)/6_final.,odb gds v def spef)
+HANDOFF_TILE_VIEWS = $(TILE_VIEWS)/ppg_tile.lef $(TILE_VIEWS)/ppg_tile.outline \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/ppg_tile_$(corner).lib $(TILE_VIEWS)/ppg_tile_$(corner).insertion)
+HANDOFF_OLD = $(addprefix -o ,$(HANDOFF_LAYOUTS) $(HANDOFF_TILE_VIEWS))
+
+# parasitics per corner: sign-off's extraction where it exists, else the flow's
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+handoff_spef = $(firstword $(wildcard $(if $(filter ppg_tile,$(1)),$(TILE_SIGNOFF),$(TOP_SIGNOFF))/parasitics/$(2).spef) \
+  $(if $(filter ppg_tile,$(1)),$(TILE_BUILD),$(TOP_OUT))/6_final.spef)
+
+HANDOFF_TOP_VIEWS = $(HANDOFF_VIEWS)/ppg_top.lef $(HANDOFF_VIEWS)/ppg_top.outline \
+  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_VIEWS)/ppg_top_$(corner).,lib insertion ports)) \
+  $(HANDOFF_VIEWS)/ppg_tile.v $(HANDOFF_VIEWS)/ppg_top.v
+
+# The tile's views enter the top's view rules through a pattern, which would make them
+# intermediate files that make deletes once it has used them.
+.SECONDARY: $(HANDOFF_TILE_VIEWS)
+
+handoff:
+	@for file in $(HANDOFF_LAYOUTS); do \
+	  test -f $$file || { echo "handoff: $$file is missing; build the layouts first (make tile top)"; exit 1; }; done
+	@if ! ls $(HANDOFF_TILE_VIEWS) > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory $(addprefix -o ,$(HANDOFF_LAYOUTS)) top-views; fi
+	@$(MAKE) --no-print-directory $(HANDOFF_OLD) handoff-files
+
+# the top's abstract, and a netlist of each level with its fill and tap cells
+$(HANDOFF_VIEWS)/ppg_top.lef $(HANDOFF_VIEWS)/ppg_top.outline &: $(TOP_OUT)/6_final.odb $(call stamp,flow/top_abstract.tcl)
+	@mkdir -p $(HANDOFF_VIEWS)/logs
+	@echo openroad flow/top_abstract.tcl
+	@OUT=$(HANDOFF_VIEWS) TOP_DB=$(TOP_OUT)/6_final.odb taskset -c $(HANDOFF_CPUS) \
+	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/top_abstract.tcl > $(HANDOFF_VIEWS)/logs/top_abstract.log 2>&1 \
+	  || { rm -f $(HANDOFF_VIEWS)/ppg_top.lef; tail -n 30 $(HANDOFF_VIEWS)/logs/top_abstract.log; exit 1; }
+
+$(HANDOFF_VIEWS)/ppg_tile.v: $(TILE_BUILD)/6_final.odb $(call stamp,flow/handoff_netlist.tcl)
+$(HANDOFF_VIEWS)/ppg_top.v: $(TOP_OUT)/6_final.odb $(call stamp,flow/handoff_netlist.tcl)
+$(HANDOFF_VIEWS)/ppg_tile.v $(HANDOFF_VIEWS)/ppg_top.v:
+	@mkdir -p $(HANDOFF_VIEWS)/logs
+	@echo openroad flow/handoff_netlist.tcl $(notdir $@)
+	@DB=$< NETLIST=$@ taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) \
+	  -exit flow/handoff_netlist.tcl > $(HANDOFF_VIEWS)/logs/$(basename $(notdir $@))_netlist.log 2>&1 \
+	  || { rm -f $@; tail -n 30 $(HANDOFF_VIEWS)/logs/$(basename $(notdir $@))_netlist.log; exit 1; }
+
+# the top's timing models, one corner per session, with its insertion delays and the flat
+# slack of its ports for the read-back check
+$(HANDOFF_VIEWS)/ppg_top_%.lib $(HANDOFF_VIEWS)/ppg_top_%.insertion $(HANDOFF_VIEWS)/ppg_top_%.ports: $(TOP_OUT)/6_final.odb \
+  $(TILE_VIEWS)/ppg_tile_%.lib $(TILE_VIEWS)/ppg_tile_%.insertion $(call stamp,flow/top_views.tcl flow/timing_model.tcl constraints/ppg_top_func.sdc)
+	@mkdir -p $(HANDOFF_VIEWS)/logs
+	@echo openroad flow/top_views.tcl $*, $(call handoff_spef,ppg_top,$(call handoff_upper,$*))
+	@OUT=$(HANDOFF_VIEWS) VIEW=$* TOP_DB=$(TOP_OUT)/6_final.odb TOP_SDC=constraints/ppg_top_func.sdc \
+	  TOP_SPEF=$(call handoff_spef,ppg_top,$(call handoff_upper,$*)) \
+	  TILE_LIB=$(TILE_VIEWS)/ppg_tile_$*.lib TILE_INSERTION=$(TILE_VIEWS)/ppg_tile_$*.insertion \
+	  taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/top_views.tcl \
+	  > $(HANDOFF_VIEWS)/logs/top_$*.log 2>&1 \
+	  || { rm -f $(HANDOFF_VIEWS)/ppg_top_$*.lib; tail -n 30 $(HANDOFF_VIEWS)/logs/top_$*.log; exit 1; }
+
+# The virus activity comes from the rule in flow/power.mk, on this build's tile netlist and
+# pinned to the hand-off's cores, and is copied from the folder that rule writes to.
+# A placement's drop is read from sign-off's analyses: the map and its table where the
+# checks give them, otherwise the table alone.
+handoff-files: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TILE_VIEWS)
+	@rm -rf $(HANDOFF)/ppg_tile $(HANDOFF)/ppg_top $(HANDOFF)/ir $(HANDOFF)/MANIFEST $(HANDOFF)/README.txt
+	@mkdir -p $(HANDOFF)/ppg_tile $(HANDOFF)/ppg_top $(HANDOFF)/ir
+	@echo "hand-off of $(HANDOFF_RUN) in $(HANDOFF)"
+	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/ppg_tile/ppg_tile.gds
+	cp $(TOP_OUT)/6_final.gds $(HANDOFF)/ppg_top/ppg_top.gds
+	cp $(TILE_VIEWS)/ppg_tile.lef $(TILE_VIEWS)/ppg_tile.outline $(HANDOFF)/ppg_tile/
+	cp $(HANDOFF_VIEWS)/ppg_top.lef $(HANDOFF_VIEWS)/ppg_top.outline $(HANDOFF)/ppg_top/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/ppg_tile_$(corner).lib $(TILE_VIEWS)/ppg_tile_$(corner).insertion) \
 	  $(HANDOFF)/ppg_tile/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_VIEWS)/ppg_top_$(corner).,lib insertion ports)) \
+	  $(HANDOFF)/ppg_top/
+	cp $(HANDOFF_VIEWS)/ppg_tile.v $(HANDOFF)/ppg_tile/ppg_tile.v
+	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/ppg_tile/ppg_tile_sim.v
+	cp $(HANDOFF_VIEWS)/ppg_top.v $(HANDOFF)/ppg_top/ppg_top.v
+	cp $(TOP_OUT)/6_final.v $(HANDOFF)/ppg_top/ppg_top_sim.v
+	$(foreach level,ppg_tile ppg_top,$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call handoff_spef,$(level),$(call handoff_upper,$(corner))) $(HANDOFF)/$(level)/$(level)_$(corner).spef &&)) true
 	cp constraints/ppg_tile_func.sdc constraints/ppg_tile_shift.sdc $(HANDOFF)/ppg_tile/
-	cp $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef $(HANDOFF)/ppg_top/
 	cp constraints/ppg_top_func.sdc constraints/ppg_top_shift.sdc $(HANDOFF)/ppg_top/
-	$(MAKE) --no-print-directory check-placement-ir > $(HANDOFF)/placement_ir.txt
-	@cd $(HANDOFF) && for file in ppg_tile/* ppg_top/* ppg_tile_virus.saif placement_ir.txt; do \
-	  printf '%-32s %s\n' $$file "$$(sha256sum $$file | cut -d ' ' -f 1)"; done | tee MANIFEST
+	@if $(MAKE) --no-print-directory -n ir-map > /dev/null 2>&1; then \
+	  echo "make ir-map IR_MAP_DIR=$(HANDOFF)/ir"; \
+	  $(MAKE) --no-print-directory ir-map IR_MAP_DIR=$(HANDOFF)/ir CHECK_CPUS=$(HANDOFF_CPUS) \
+	    TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) > $(HANDOFF)/ir/placement_ir.txt; \
+	  test -s $(HANDOFF)/ir/ir_map.png || { echo "handoff: make ir-map gave no drop map"; exit 1; }; \
+	else \
+	  echo "make check-placement-ir > $(HANDOFF)/ir/placement_ir.txt"; \
+	  $(MAKE) --no-print-directory check-placement-ir TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) \
+	    > $(HANDOFF)/ir/placement_ir.txt; \
+	fi; grep -q "^placement IR: [0-9]* misses" $(HANDOFF)/ir/placement_ir.txt \
+	  || { cat $(HANDOFF)/ir/placement_ir.txt; echo "handoff: no per-placement drop table"; exit 1; }
+	@rm -f build/handoff/ppg_tile_virus.saif
+	taskset -c $(HANDOFF_CPUS) $(MAKE) --no-print-directory $(HANDOFF_OLD) virus-activity \
+	  ACTIVITY_NETLIST=$(TILE_BUILD)/6_final.v ACTIVITY_OUT=$(HANDOFF_VIEWS)/virus_activity
+	mv build/handoff/ppg_tile_virus.saif $(HANDOFF)/ppg_tile/ppg_tile_virus.saif
+	$(PYTHON) scripts/handoff_notes.py --handoff $(HANDOFF) --run "$(HANDOFF_RUN)" \
+	  --virus-log $(HANDOFF_VIEWS)/virus_activity/virus.log \
+	  $(foreach level,ppg_tile ppg_top,--spef $(level) $(call handoff_spef,$(level),SS)) \
+	  --tile-report $(TILE_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json \
+	  --virus-power $(wildcard $(POWER_OUT)_virus/report.json) --workload-power $(wildcard $(POWER_OUT)_workload/report.json)
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST
+	@echo "$(HANDOFF)/MANIFEST: $$(wc -l < $(HANDOFF)/MANIFEST) files"
+
+# read-back check
+# Every LEF, Liberty model and netlist of both levels in one session, then the top's model at
+# each corner against the flat timing of its ports. Every part runs, and the check fails at
+# the end if any did.
+HANDOFF_TOLERANCE_PS ?= 3.0
+HANDOFF_CHECK = $(HANDOFF_VIEWS)/check
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; for part in views $(HANDOFF_CORNERS); do \
+	  HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK)/$$part CHECK=$$part TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	  TOP_SDC=constraints/ppg_top_func.sdc \
+	  taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_check.tcl \
+	    > $(HANDOFF_CHECK)/$$part.log 2>&1 || status=1; \
+	  grep -E "^(ok|FAIL|note|handoff check)" $(HANDOFF_CHECK)/$$part.log \
+	    || { echo "FAIL handoff check $$part: no result, see $(HANDOFF_CHECK)/$$part.log"; status=1; }; \
+	done; exit $$status

@@ -43,7 +43,7 @@ TILE_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TILE_SETUP_MARGIN = 25
 TILE_HOLD_MARGIN = 15
 TILE_SLEW_MARGIN = 20
-TILE_ECO_MARGIN = 5
+TILE_ECO_MARGIN = 12
 TILE_REPAIR_THREADS = 8
 
 # routing and fill
@@ -146,21 +146,7 @@ $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v $(TI
   $(TILE_BUILD)/8_route.spef $(call stamp,flow/tile_final.tcl) $(TILE_COMMON)
 	$(call tile_stage,9_final,flow/tile_final.tcl)
 
-# stream
-# The technology file's LEF paths are relative to the DEF's folder, so a copy of the
-# platform's .lyt is written there with every LEF the layout uses. A LEF that KLayout
-# cannot find costs the GDS its vias with only a warning, so any warning stops the rule
-# but those for the notch's obstructions, which have no GDS layer.
-$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
-	@echo "$(TILE_DESIGN) 6_final.gds: def2stream.py"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(TILE_BUILD)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE_BUILD)
-	@/usr/bin/time -f '%e s %M kB' -o $(TILE_BUILD)/logs/9_gds.time klayout -zz -rd design_name=$(TILE_DESIGN) \
-	  -rd in_def=$(TILE_BUILD)/6_final.def -rd in_files="$(TILE_GDS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(TILE_BUILD)/logs/9_gds.log 2>&1 || (tail -30 $(TILE_BUILD)/logs/9_gds.log; exit 1)
-	@! grep -i -E "error|warning" $(TILE_BUILD)/logs/9_gds.log | grep -v -E "purpose 'BLK'|DEF UNITS does not match"
-
+# picture
 $(TILE_BUILD)/6_final.png: $(TILE_BUILD)/6_final.def $(call stamp,flow/layout_png.py)
 	@echo "$(TILE_DESIGN) 6_final.png: flow/layout_png.py"
 	@klayout -zz -rd layout_def=$(TILE_BUILD)/6_final.def -rd layout_png=$@ -rd layout_width=600 -rd layout_routes=1 \

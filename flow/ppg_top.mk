@@ -10,6 +10,8 @@ TILE_BUILD ?= build/ppg_tile
 TILE_SOURCE ?= $(TILE_BUILD)/6_final.odb
 TILE_SPEF ?= $(TILE_BUILD)/6_final.spef
 TILE_VIEW_SDC ?= constraints/ppg_tile_flow.sdc
+# the specification's bound on the edge at each tile input, at SS, in ps
+TILE_PIN_TRANSITION ?= 40
 TILE_VIEWS ?= $(TOP_OUT)/tile
 TILE_LAYOUT ?= $(TILE_BUILD)/6_final.gds
 
@@ -42,6 +44,7 @@ TOP_M9_PITCH ?= 6.25
 # placement
 TOP_PLACE_DENSITY ?= 0.55
 TOP_HUB_PATTERN ?= u_bcast_hub_*
+TOP_RESET_PORTS ?= rst_core_n rst_host_n
 TOP_HUB_WIDTH ?= 40
 
 # clock tree and repair at SS and FF, in ps
@@ -78,7 +81,7 @@ TOP_ENV = DESIGN=ppg_top OUT=$(TOP_OUT) SDC=constraints/ppg_top_func.sdc TOP_THR
   TOP_LOGIC_WIDTH=$(TOP_LOGIC_WIDTH) TOP_MACRO_HALO=$(TOP_MACRO_HALO) TOP_RAM_GAP=$(TOP_RAM_GAP) \
   TOP_M3_PITCH=$(TOP_M3_PITCH) TOP_M7_WIDTH=$(TOP_M7_WIDTH) TOP_M7_PITCH=$(TOP_M7_PITCH) TOP_M8_WIDTH=$(TOP_M8_WIDTH) \
   TOP_M8_PITCH=$(TOP_M8_PITCH) TOP_M9_WIDTH=$(TOP_M9_WIDTH) TOP_M9_PITCH=$(TOP_M9_PITCH) \
-  TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HUB_PATTERN='$(TOP_HUB_PATTERN)' TOP_HUB_WIDTH=$(TOP_HUB_WIDTH) \
+  TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HUB_PATTERN='$(TOP_HUB_PATTERN)' TOP_RESET_PORTS='$(TOP_RESET_PORTS)' TOP_HUB_WIDTH=$(TOP_HUB_WIDTH) \
   SHIFT_SDC=constraints/ppg_top_shift.sdc TILE_LIB_SLOW=$(TILE_VIEWS)/ppg_tile_ss.lib TILE_LIB_FAST=$(TILE_VIEWS)/ppg_tile_ff.lib \
   TOP_CTS_ROOT=$(TOP_CTS_ROOT) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_DELAY=$(TOP_TRUNK_DELAY) \
@@ -128,10 +131,11 @@ $(TILE_VIEWS)/ppg_tile.lef $(TILE_VIEWS)/ppg_tile.outline &: $(TILE_SOURCE) $(ca
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/tile_abstract.tcl > $(TOP_OUT)/logs/tile_lef.log 2>&1 \
 	  || { tail -n 30 $(TOP_OUT)/logs/tile_lef.log; exit 1; }
 
-$(TILE_VIEWS)/ppg_tile_%.lib: $(TILE_SOURCE) $(TILE_SPEF) $(call stamp,$(TILE_VIEW_SDC) constraints/ppg_tile_func.sdc flow/top_tile_views.tcl)
+$(TILE_VIEWS)/ppg_tile_%.lib: $(TILE_SOURCE) $(TILE_SPEF) $(call stamp,$(TILE_VIEW_SDC) constraints/ppg_tile_func.sdc flow/top_tile_views.tcl flow/timing_model.tcl)
 	@mkdir -p $(TILE_VIEWS) $(TOP_OUT)/logs
 	@echo openroad flow/top_tile_views.tcl $*
 	@OUT=$(TILE_VIEWS) VIEW=$(shell echo $* | tr a-z A-Z) TILE_DB=$(TILE_SOURCE) TILE_SPEF=$(TILE_SPEF) TILE_SDC=$(TILE_VIEW_SDC) \
+	  TILE_PIN_TRANSITION=$(TILE_PIN_TRANSITION) \
 	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top_tile_views.tcl \
 	  > $(TOP_OUT)/logs/tile_$*.log 2>&1 || { tail -n 30 $(TOP_OUT)/logs/tile_$*.log; exit 1; }
 
@@ -188,27 +192,6 @@ $(TOP_OUT)/9_eco.odb: $(TOP_OUT)/8_route.odb $(call stamp,flow/top_eco.tcl) $(TO
 
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v &: $(TOP_OUT)/9_eco.odb $(call stamp,flow/top_final.tcl) $(TOP_LATE)
 	$(call top_stage,flow/top_final.tcl,SDC=$(TOP_FLOW_SDC),9_final)
-
-# stream
-# The top's generated vias are renamed first: the tile's GDS has via cells of the same names and
-# other shapes, and the merge would redraw the tile with the top's. Tiles and memories stay instances. The memory's kit has no layout for it, so its cell is
-# left empty, and the tile's cell is the routed tile's own GDS. The technology file's LEF
-# paths are relative to the DEF's folder, so a copy of the platform's .lyt is written there.
-# Any warning of the stream fails the stage, and removes the GDS, but for these: blockages on
-# layers without a GDS layer, the DEF's finer units and the memory's empty cell. KLayout's
-# "Joining path ... short-edged" is not among them: in run 12 the two wires it named were
-# missing from the GDS.
-$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def $(TILE_LAYOUT)
-	@echo klayout def2stream.py
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  --output $(TOP_OUT)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_OUT)
-	@sed -E 's/\<(VIA[0-9]{2}_[0-9_]+)\>/ppg_top_\1/g' $(TOP_OUT)/6_final.def > $(TOP_OUT)/6_final.stream.def
-	@GDS_ALLOW_EMPTY=fakeram_256x128 /usr/bin/time -f '%e s %M kB' -o $(TOP_OUT)/logs/9_gds.time \
-	  klayout -zz -rd design_name=ppg_top -rd in_def=$(TOP_OUT)/6_final.stream.def -rd in_files="$(TOP_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_OUT)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_OUT)/logs/9_gds.log 2>&1 || { tail -30 $(TOP_OUT)/logs/9_gds.log; exit 1; }
-	@! grep -i -E "error|warning" $(TOP_OUT)/logs/9_gds.log \
-	  | grep -v -E "purpose 'BLK'|DEF UNITS does not match|fakeram_256x128" || { rm -f $@; exit 1; }
 
 $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.def $(call stamp,flow/layout_png.py)
 	@echo klayout layout_png.py

@@ -165,7 +165,10 @@ set centre_roots $register_loads
 # The eight tile clock pins sit at the middle of the tiles' north edges, symmetric about the
 # clock pin. A binary tree of buffers in the strip above the tiles reaches each of them over
 # the same length of wire: the root at the clock pin, one repeater on each side, a node at
-# the middle of each half row, one at each pair of tiles, and the pins.
+# the middle of each half row, one at each pair of tiles, and a leaf beside each pin. The
+# leaf keeps the edge at the pin as sharp as the tile's views assume (a pair buffer driving
+# 56 um to each pin gave 90 ps at SS), and gives the trunk one more stage of cell delay,
+# which tracks the register tree's between SS and FF better than wire does.
 set tile_pins [lsort -integer -index 0 [lmap inst [dict keys $tiles] {
   set box [[$inst findITerm clk_core] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] $inst
@@ -182,7 +185,9 @@ foreach side {west east} half [list [lrange $tile_pins 0 3] [lrange $tile_pins 4
     set pair_x [expr {([lindex $pins_x $pair] + [lindex $pins_x [expr {$pair + 1}]]) / 2}]
     set pair_net [clock_buffer tile_trunk_${side}_pair_$pair $::env(TOP_TRUNK_BUFFER) $pair_x $trunk_y $node]
     foreach pin [lrange $half $pair [expr {$pair + 1}]] {
-      [[lindex $pin 2] findITerm clk_core] connect $pair_net
+      lassign $pin pin_x pin_y tile
+      set leaf_net [clock_buffer [$tile getName]_clock_leaf $::env(TOP_TRUNK_BUFFER) $pin_x $pin_y $pair_net]
+      [$tile findITerm clk_core] connect $leaf_net
     }
   }
 }

@@ -18,8 +18,8 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # The routed database is extracted with sign-off's rules, and the repairs below read those
 # parasitics, where the stages before read estimates. The balance and the slew misses of run 08
 # showed only here.
+define_process_corner -ext_model_index 0 X
 proc extract {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::out/$name.spef
   foreach corner $::corners {
@@ -69,9 +69,13 @@ set tiles [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 set pairs {}
 foreach tile $tiles {
-  set driver [[[[$block findInst $tile] findITerm clk_core] getNet] getFirstOutput]
+  set leaf [[[[$block findInst $tile] findITerm clk_core] getNet] getFirstOutput]
+  set driver NULL
+  if {$leaf ne "NULL" && [[$leaf getInst] getName] eq "${tile}_clock_leaf"} {
+    set driver [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  }
   if {$driver eq "NULL" || ![string match tile_trunk_*_pair_* [[$driver getInst] getName]]} {
-    utl::error FLW 95 "$tile/clk_core is not driven by a pair buffer of the tile trunk"
+    utl::error FLW 95 "$tile/clk_core is not driven through its leaf by a pair buffer of the tile trunk"
   }
   dict lappend pairs [[$driver getInst] getName] $tile
 }
@@ -211,101 +215,115 @@ foreach inst [$block getInsts] {
   }
 }
 
-# paths into the tiles
-# The tile's Liberty view times its inside paths without the 5% derates that flat timing puts
-# on them, and with its own idea of the slew at its pins: in run 09 flat timing through the
-# hierarchy read the hubs' paths into u_tile_2 49 ps worse than the view did (-19.4 ps against
-# +29.4 ps). For this session's repair alone, the tiles' clock pins take 60 ps of setup
-# uncertainty beyond the SDC's 27 ps, so that the repair gives those paths the margin that the
-# view hides. Sign-off and the final stage read the SDC as it is.
-set tile_clock_pins [get_pins u_tile_*/clk_core]
-if {[llength $tile_clock_pins] != [llength $tiles]} {
-  utl::error FLW 99 "found [llength $tile_clock_pins] tile clock pins for [llength $tiles] tiles"
-}
-set tile_slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set_clock_uncertainty -setup [expr {27 + 60}] $tile_clock_pins
-utl::report [format "paths into the tiles: worst setup slack %.1f ps with the SDC's uncertainty, %.1f ps with 60 ps more at the tiles" \
-  $tile_slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-
-# repairs on the extracted parasitics
+# one round: repairs on the extracted parasitics, legalisation, a new route, and extraction
 # Slew and capacitance first, with the same margin as at global route, then setup and hold.
-# Nets that a repair creates or changes are estimated from placement.
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-
-# legalisation of the new and resized cells alone
-# The cells that the ECO did not touch are locked, so that only new and resized ones move, and
-# get their status back afterwards; the clock's buffers stay FIRM.
-set statuses {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set statuses $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# Nets that a repair creates or changes are estimated from placement. The cells that are unchanged
+# since the round's starting point (the database as routed, for the first round) are locked, so
+# that only new and resized ones move; they get their status back afterwards, and the clock's
+# buffers stay FIRM.
+proc eco_round {round before} {
+  set block $::block
+  lassign $before cells_before nets_before
+  if {$round > 1} {
+    remove_fillers
+    global_route -start_incremental
   }
-}
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
-filler_placement $::env(TOP_FILL_CELLS)
-check_placement -verbose
+  repair_design -slew_margin $::env(TOP_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 
-# what the ECO changed
-lassign [snapshot] cells_after nets_after
-set changed_cells 0
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    incr changed_cells
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-set changed_nets 0
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    incr changed_nets
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
   }
-}
-utl::report "ECO: $changed_cells cells new, moved or resized, $changed_nets nets new or with other pins"
-global_route -end_incremental -congestion_report_file $out/reports/9_eco.congestion.rpt
+  check_placement -verbose
+  filler_placement $::env(TOP_FILL_CELLS)
+  check_placement -verbose
+  global_connect
 
-# wires
-# The detailed router does not patch a routed database here: with the old wires kept and the
-# changed nets' wires destroyed, its first pass on the top grew to a million violations. So every
-# signal wire is destroyed and the whole design is routed again on the global routes, which
-# are those of the first route for every net that the ECO left alone.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  lassign [snapshot] cells_after nets_after
+  set changed_cells 0
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+      incr changed_cells
+    }
   }
-}
-utl::report "ECO: wires of $destroyed nets destroyed"
+  set changed_nets 0
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      incr changed_nets
+    }
+  }
+  utl::report "ECO round $round: $changed_cells cells new, moved or resized, $changed_nets nets new or with other pins"
+  global_route -end_incremental -congestion_report_file $::out/reports/9_eco.congestion_$round.rpt
 
-# detailed route, on the layers set above
-global_connect
-detailed_route -output_drc $out/reports/9_eco.drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations 0
-if {[file exists $out/reports/9_eco.drc.rpt]} {
-  set drc [open $out/reports/9_eco.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
+  # wires
+  # The detailed router does not patch a routed database here: with the old wires kept and the
+  # changed nets' wires destroyed, its first pass on the top grew to a million violations. So
+  # every signal wire is destroyed and the whole design is routed again on the global routes,
+  # which are the earlier ones for every net that the round left alone.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::report "ECO round $round: wires of $destroyed nets destroyed"
+  detailed_route -output_drc $::out/reports/9_eco.drc_$round.rpt -drc_report_iter_step 5 -verbose 1
+  set violations 0
+  if {[file exists $::out/reports/9_eco.drc_$round.rpt]} {
+    set drc [open $::out/reports/9_eco.drc_$round.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  }
+  # The database is written before extraction, which drops the router's patches from it.
+  write_stage 9_eco
+  extract 9_eco_round_$round
+  report_top_stage 9_eco_round_$round
+  list $violations $changed_cells $changed_nets
 }
+
+# A second round runs where the first one's route leaves a miss: in run 11 one net that the repair
+# had left alone came out 23 ps over the slew limit, and in run 17 the first route left hold at FF
+# 17 ps short on the scan inputs of the tiles, which the first repair had seen met.
+set rounds {}
+set before [list $cells_before $nets_before]
+for {set round 1} {$round <= 2} {incr round} {
+  lappend rounds [eco_round $round $before]
+  set before [snapshot]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  utl::report [format "ECO round %d routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $round $setup_slack $hold_slack $slews $caps]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $caps == 0} break
+}
+lassign [lindex $rounds end] violations changed_cells changed_nets
+
 check_antennas -report_file $out/reports/9_eco.antenna.rpt
-global_connect
 check_supplies
-write_stage 9_eco
 
 set report [open $out/reports/9_eco.route.txt w]
 puts $report "router_violations $violations"
-puts $report "changed_cells $changed_cells"
-puts $report "changed_nets $changed_nets"
+puts $report "rounds [llength $rounds]"
+foreach entry $rounds number [lsearch -all $rounds *] {
+  lassign $entry round_violations round_cells round_nets
+  puts $report "round_[expr {$number + 1}] changed_cells $round_cells changed_nets $round_nets router_violations $round_violations"
+}
 puts $report "clock_delay_buffers $eco_delays"
 close $report
 if {$violations > 0} {
-  utl::warn FLW 97 "the ECO's detailed route left $violations violations, see $out/reports/9_eco.drc.rpt"
+  utl::warn FLW 97 "the ECO's detailed route left $violations violations, see $out/reports/9_eco.drc_[llength $rounds].rpt"
 }

@@ -175,6 +175,39 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 
+# reset synchronizers beside their pins
+# A reset's release is bounded from its pin to the first stages of its synchronizers, and
+# the port budget leaves about 50 ps of that for the port buffer and its wire: with the
+# synchronizers 55 um from the pin, recovery passed by 2.8 ps at SS (run 10). The flops that
+# each reset's port buffer drives go in the rows under it.
+foreach port $::env(TOP_RESET_PORTS) {
+  set buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    utl::error FLW 62 "$port has no port buffer"
+  }
+  lassign [$buffer getLocation] x y
+  set flops [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] isSequential] ? $inst : [continue]}
+  }]
+  if {![llength $flops]} {
+    utl::error FLW 63 "$port reaches no synchronizer flop through its port buffer"
+  }
+  set row [expr {$y - $row_height}]
+  set column $x
+  foreach inst $flops {
+    $inst setLocation $column $row
+    $inst setPlacementStatus PLACED
+    incr column [[$inst getMaster] getWidth]
+  }
+  utl::report "$port: [llength $flops] synchronizer flops beside the port buffer [$buffer getName]"
+}
+
 # legal placement
 detailed_placement
 optimize_mirroring

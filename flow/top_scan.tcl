@@ -283,12 +283,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# tile loads in pairs
-# repair_design leaves nets into the tiles' pins unbuffered (it reports them repaired and
-# inserts nothing), so the broadcast bits and test_mode, which reach four or eight tiles
-# over up to 900 um, are split here: each pair of neighbouring tile pins gets a buffer of its
-# own midway between them, in the strip, and repair then sees only cell loads. The tiles'
-# tie-offs (tile_id and the unused inputs) get a tie cell of their own at each pin instead.
+# tile pin buffers
+# The specification bounds the edge at each tile input to 40 ps at SS and the load on each
+# output to 4 fF, and the tile's views are written with those bounds. repair_design leaves
+# nets into the tiles' pins unbuffered (it reports them repaired and inserts nothing), so
+# each pin on the north edge gets a buffer of its own one row above it, where the strip
+# begins, and the broadcast bits then reach up to eight buffers, not pins. The clock has its
+# trunk, the credit and SerDes data pins their port buffers in the band. The tiles' tie-offs
+# (tile_id and the unused inputs) get a tie cell of their own at each pin instead.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ties 0
 foreach net [$block getNets] {
@@ -322,37 +324,35 @@ foreach net $tie_nets {
 }
 utl::report "tile tie cells: $ties"
 
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-  set loads [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set iterm
-  }]
-  if {[llength $loads] < 3} continue
-  if {[llength [lsearch -all -inline -not [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] ppg_tile]]} continue
-  set pins [lsort -integer -index 0 [lmap iterm $loads {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax] $iterm
-  }]]
-  for {set i 0} {$i < [llength $pins]} {incr i 2} {
-    set pair [lrange $pins $i [expr {$i + 1}]]
-    set x [expr {([lindex $pair 0 0] + [lindex $pair end 0]) / 2}]
-    set y [expr {[lindex $pair 0 1] + 4 * $row_height}]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] tile_load_buffer_$split]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block tile_load_net_$split]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    foreach pin $pair {
-      [lindex $pin 2] disconnect
-      [lindex $pin 2] connect $branch
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ppg_tile"} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {clk_core serdes_credit}} {
+      set side A
+    } elseif {[$iterm isOutputSignal] && ![string match serdes_data* $pin]} {
+      set side Y
+    } else {
+      continue
     }
-    incr split
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] tile_pin_buffer_$pin_buffers]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + $row_height}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block tile_pin_net_$pin_buffers]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm $side] connect $net
+    [$buffer findITerm [expr {$side eq "A" ? "Y" : "A"}]] connect $branch
+    incr pin_buffers
   }
 }
-utl::report "tile load buffers: $split"
+utl::report "tile pin buffers: $pin_buffers"
 
 # electrical repair
 # The scan enable now reaches every flop, and some chain links cross the row.

@@ -16,16 +16,41 @@ read_db $::env(TILE_DB)
 read_spef $::env(TILE_SPEF)
 
 # constraints without input drivers, with the built tree
-# write_timing_model counts a port's driving cell into every arc, and the top's hub
-# registers and port buffers that drive these pins are timed there already, so
-# set_driving_cell is skipped. The clock is propagated, so that every arc carries the
-# tile's own insertion delay, which the top's tree drives the clock pin early by.
+# write_timing_model counts a port's driving cell into every arc, and the top's pin buffers
+# that drive these pins are timed there already, so set_driving_cell is skipped. Each input
+# but the clock takes the specification's bound on its edge instead, and each output keeps
+# the SDC's load; the view also gives the top both as max_transition and max_capacitance.
+# The clock is propagated, so that every arc carries the tile's own insertion delay, which
+# the top's tree drives the clock pin early by.
 set ::clock_tree_built 1
+set pin_transition $::env(TILE_PIN_TRANSITION)
+set pin_load ""
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
+rename set_load set_load_kept
+proc set_load {args} {
+  set ::pin_load [lindex $args end-1]
+  set_load_kept {*}$args
+}
+set derates {}
+rename set_timing_derate set_timing_derate_kept
+proc set_timing_derate {args} {
+  lappend ::derates $args
+  set_timing_derate_kept {*}$args
+}
 read_sdc $::env(TILE_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
+rename set_load {}
+rename set_load_kept set_load
+rename set_timing_derate {}
+rename set_timing_derate_kept set_timing_derate
+if {![string is double -strict $pin_transition] || ![string is double -strict $pin_load]} {
+  utl::error FLW 97 "the bound on the inputs' edge is not a number, or the tile's SDC sets no load on its outputs"
+}
+set_input_transition -max $pin_transition [lmap port [all_inputs] {
+  expr {[get_full_name $port] eq "clk_core" ? [continue] : $port}
+}]
 set_propagated_clock [all_clocks]
 
 # insertion delay
@@ -40,5 +65,6 @@ close $report
 utl::report [format "tile insertion delay at %s: mean %.1f ps, earliest %.1f ps, latest %.1f ps" $view \
   {*}[lmap time $insertion { sta::time_sta_ui $time }]]
 
-write_timing_model -library_name ppg_tile_[string tolower $view] -cell_name ppg_tile \
-  $out/ppg_tile_[string tolower $view].lib
+source [file join [file dirname [info script]] timing_model.tcl]
+write_derated_model ppg_tile_[string tolower $view] ppg_tile $out/ppg_tile_[string tolower $view].lib $derates \
+  $pin_transition $pin_load

@@ -67,6 +67,8 @@ verdict [expr {abs($notch_width - 1.0 / 3) < 0.02 && abs($notch_height - 1.0 / 3
   [format "outline: notch %.3f of the width and %.3f of the height" $notch_width $notch_height]
 
 # utilization of the L
+# Cells and taps count against the L's rows, as when the outline was sized. Repair adds its
+# buffers in the placement stage, so an earlier stage is held only to the upper bound.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -77,7 +79,9 @@ set in_notch {}
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
   if {![$inst isPlaced]} {
     incr unplaced
   }
@@ -87,7 +91,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $cell_area / $row_area}]
-verdict [expr {abs($utilization - 52) <= 5}] [format "placement: %.1f %% of the L's rows used, target 52 +- 5" $utilization]
+set target [setting TILE_UTILIZATION]
+if {[string match 6_place* [file tail $database]]} {
+  verdict [expr {abs($utilization - $target) <= 1}] \
+    [format "placement: %.2f %% of the L's rows in cells and taps, target %s +- 1" $utilization $target]
+} else {
+  verdict [expr {$utilization <= $target + 1}] \
+    [format "placement: %.2f %% of the L's rows in cells and taps, at most %s + 1 before repair" $utilization $target]
+}
 verdict [expr {$unplaced == 0}] "placement: every cell placed ($unplaced unplaced)"
 verdict [expr {[llength $in_notch] == 0}] "notch: no cell in the notch ([lrange $in_notch 0 4])"
 

@@ -163,6 +163,48 @@ verdict [expr {[llength $ends] && $worst >= 0}] \
   [format "%s %s: WNS %.1f ps, TNS %.1f ps, worst path %s" $label $check $worst $total $path]
 report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1 > $result.$check.rpt
 
+# slack at the tiles' pins
+# The worst slack of the paths through each tile pin, read at the cells inside the tile that
+# the pin's net reaches, for the comparison with the tile's views (check-boundary). Paths from
+# and to the top's ports are left out: their budgets count from the mean arrival of the
+# registers that a session sees, which flat timing takes over the tiles' registers as well.
+# set_false_path is given plain variables: OpenSTA's warnings read the calling command as a list.
+proc remove_port_paths {} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+  set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
+  set_false_path -from $inputs
+  set_false_path -to [all_outputs]
+}
+if {$mode eq "func" && [llength $tile_copies]} {
+  remove_port_paths
+  set boundary [open $result.boundary.new w]
+  set counted 0
+  foreach instance $tile_copies {
+    foreach pin [get_pins $instance/*] {
+      set name [get_full_name $pin]
+      set net [get_nets -quiet $name]
+      if {$net eq "" || [get_full_name $pin] eq "$instance/clk_core"} continue
+      set direction [get_property $pin direction]
+      set worst ""
+      foreach leaf [get_pins -quiet -of_objects $net] {
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
+        set slack [get_property $leaf slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst ne ""} {
+        puts $boundary [format "%s %.1f %s" $name $worst $direction]
+        incr counted
+      }
+    }
+  }
+  close $boundary
+  file rename -force $result.boundary.new $result.boundary
+  verdict [expr {$counted > 0}] "$label boundary: $check slack read at $counted tile pins"
+}
+
 # skew through the hierarchy
 if {$mode eq "func"} {
   source [file join [file dirname [info script]] hierarchy_skew.tcl]

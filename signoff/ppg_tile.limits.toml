@@ -41,3 +41,10 @@ min = 212.4
 [[goal]]
 figure = "bench_bcast_latency_cycles"
 max = 10
+
+# outline at RTL freeze: the L (notch a third of the side) at 52% utilization of the frozen
+# netlist's placed cell area gives a 104.2 um bounding square, 10,862 um2; one 0.54 um step of
+# growth is allowed
+[[goal]]
+figure = "die_area_um2"
+max = 11000

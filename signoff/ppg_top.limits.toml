@@ -83,3 +83,10 @@ max = 10
 [[goal]]
 figure = "bench_bcast_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: eight tiles in a row on channels of at most 10 um, the centre column with
+# both SRAMs, the broadcast strip and the port band: 127,564 um2 bounding box, with room for the
+# tile's one allowed step
+[[goal]]
+figure = "die_area_um2"
+max = 128500

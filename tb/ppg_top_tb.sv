@@ -62,6 +62,9 @@ module ppg_top_tb;
   );
 
   // clocks
+  localparam real HOST_PERIOD_NS = 2.0;
+  localparam real HOST_SAMPLE_NS = 0.3;
+
   real period_ns;
   real host_phase_ns;
 
@@ -79,7 +82,7 @@ module ppg_top_tb;
     void'($value$plusargs("seed=%d", phase_seed));
     host_phase_ns = 0.05 + 0.093 * (phase_seed % 19);
     #(host_phase_ns);
-    forever #1.0 clk_host = ~clk_host;
+    forever #(HOST_PERIOD_NS / 2.0) clk_host = ~clk_host;
   end
 
   // run state
@@ -170,7 +173,7 @@ module ppg_top_tb;
   always @(negedge clk_host) begin
     if (engine_on) begin
       host_drive();
-      #0.3;
+      #(HOST_SAMPLE_NS);
       host_sample();
       host_cycle++;
       ->host_tick;
@@ -207,6 +210,7 @@ module ppg_top_tb;
       if (host_in_valid) first_cycle_accepts++;
     end
     if (host_in_valid && host_in_ready === 1'b1) begin
+      if (request_words[0].last) note_request_end(next_host_edge());
       mid_request = !request_words[0].last;
       void'(request_words.pop_front());
       words_accepted++;
@@ -218,12 +222,18 @@ module ppg_top_tb;
         fail("a waiting response word changed or was withdrawn");
     end
     out_waiting = 0;
+    if (host_out_valid === 1'b1 && packet_words.size() == 0 && !header_shown) begin
+      header_shown = 1;
+      header_ns = last_host_edge();
+    end
     if (host_out_valid === 1'b1) begin
       if (host_out_ready) begin
         if (out_ready_hold && out_ready_allow > 0) out_ready_allow--;
         packet_words.push_back(host_out_data);
+        header_shown = 0;
         if (host_out_last) begin
           take_packet();
+          response_end_ns = next_host_edge();
           packet_words.delete();
         end
       end else begin
@@ -239,6 +249,7 @@ module ppg_top_tb;
     response_t expected;
     packets_seen++;
     if (record_only) begin
+      timing_off();
       seen_packets.push_back(packet_words);
       return;
     end
@@ -247,6 +258,7 @@ module ppg_top_tb;
       return;
     end
     expected = expected_responses.pop_front();
+    response_time(expected);
     if (packet_words[0][63:56] !== expected.opcode || packet_words[0][55:48] !== expected.code) begin
       fail($sformatf("response header %h, expected opcode %h code %h", packet_words[0], expected.opcode, expected.code));
       return;
@@ -295,6 +307,7 @@ module ppg_top_tb;
 
   task automatic send_words(logic [63:0] words[$]);
     host_word_t entry;
+    note_request(words[0][63:56]);
     foreach (words[i]) begin
       entry.data = words[i];
       entry.last = (i == words.size() - 1);
@@ -451,6 +464,95 @@ module ppg_top_tb;
   int credit_skip[LANES];
   int credit_phase[LANES];
   int credit_percent[LANES];
+
+  // template write response time
+  // A response counts from the later of its request's last word and the previous response's last
+  // word, since requests are handled one at a time. Responses stop pairing with requests at the first
+  // reset or cut response, so the count stops there.
+  typedef struct {
+    bit [7:0] opcode;
+    int pace_skip;
+    bit ended;
+    real end_ns;
+  } request_t;
+
+  request_t requests[$];
+  bit timing_on = 1;
+  bit header_shown;
+  real header_ns;
+  real response_end_ns;
+  int write_responses;
+  real write_longest_ns;
+  real write_margin_ns;
+  real sweep_longest_ns;
+
+  function automatic real last_host_edge();
+    return $realtime - HOST_SAMPLE_NS - HOST_PERIOD_NS / 2.0;
+  endfunction
+
+  function automatic real next_host_edge();
+    return $realtime - HOST_SAMPLE_NS + HOST_PERIOD_NS / 2.0;
+  endfunction
+
+  function automatic void note_request(bit [7:0] opcode);
+    request_t request;
+    if (!timing_on) return;
+    request.opcode = opcode;
+    request.pace_skip = active_pace_skip;
+    request.ended = 0;
+    requests.push_back(request);
+  endfunction
+
+  function automatic void note_request_end(real end_ns);
+    if (!timing_on) return;
+    foreach (requests[i]) begin
+      if (!requests[i].ended) begin
+        requests[i].ended = 1;
+        requests[i].end_ns = end_ns;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void timing_off();
+    timing_on = 0;
+    requests.delete();
+  endfunction
+
+  // longest run of cycles in which the reference lane makes ten steps
+  function automatic int ten_steps_cycles(int pace_skip);
+    if (pace_skip == 0) return 10;
+    return 10 + (10 + pace_skip - 2) / (pace_skip - 1);
+  endfunction
+
+  function automatic real write_bound_ns(int pace_skip);
+    return 3 * HOST_PERIOD_NS + (11 + ten_steps_cycles(pace_skip)) * period_ns;
+  endfunction
+
+  function automatic void response_time(response_t expected);
+    request_t request;
+    real start_ns;
+    real took_ns;
+    real bound_ns;
+    if (!timing_on || requests.size() == 0) return;
+    request = requests.pop_front();
+    if (request.opcode != expected.opcode) begin
+      fail($sformatf("bench: response to opcode %h paired with a request of opcode %h", expected.opcode, request.opcode));
+      timing_off();
+      return;
+    end
+    if (request.opcode != 8'h01 || expected.code != 8'h00 || !request.ended) return;
+    start_ns = request.end_ns > response_end_ns ? request.end_ns : response_end_ns;
+    took_ns = header_ns - start_ns;
+    bound_ns = write_bound_ns(request.pace_skip);
+    write_responses++;
+    if (took_ns > write_longest_ns) write_longest_ns = took_ns;
+    if (took_ns > sweep_longest_ns) sweep_longest_ns = took_ns;
+    if (write_responses == 1 || bound_ns - took_ns < write_margin_ns) write_margin_ns = bound_ns - took_ns;
+    if (took_ns > bound_ns + 0.001)
+      fail($sformatf("TEMPLATE_WRITE response after %.3f ns, bound %.3f ns at PACE_SKIP %0d", took_ns, bound_ns,
+                     request.pace_skip));
+  endfunction
 
   function automatic int lane_mode(int t);
     return started_once ? active_mode[t] : 0;
@@ -732,6 +834,7 @@ module ppg_top_tb;
   endtask
 
   task automatic assert_resets(bit core, bit host, real length_ns, real stagger_ns = 0.0);
+    timing_off();
     #($urandom_range(0, 999) * 0.001);
     clear_of_clock_edges();
     if (core) rst_core_n = 0;
@@ -1002,7 +1105,11 @@ module ppg_top_tb;
     longint response_cycle;
     longint first_exact;
     longint issue[$];
-    lane_schedule reference;
+    longint boundaries[$];
+    longint start;
+    longint target;
+    int lead;
+    int pace_skip;
 
     // lanes in every phase of the 17-of-18 credit against the pacer, markers every pair
     setup_template_lanes($urandom_range(2, 60), 1, 1, 18);
@@ -1032,24 +1139,39 @@ module ppg_top_tb;
     check_flags_clean("template of 256 lines");
 
     // lines written while they stream: every word issued after the response carries the new line
-    for (int round = 0; round < 3; round++) begin
+    // Rounds 3 and 4 hold one line in every reader slot and time each write a few cycles ahead of a
+    // pair boundary, where parity and the marker events leave the pacer without a word for up to six
+    // steps and a write waits longest. A request goes out 20 to 29 cycles ahead of the next boundary
+    // and takes about one pair, so each lead meets the five boundary positions of the 272-word
+    // pattern in turn.
+    for (int round = 0; round < 5; round++) begin
+      pace_skip = round < 3 ? 0 : 18 * (round - 3);
       stop_lanes();
-      setup_template_lanes(round == 0 ? 25 : 3 - round, 1, 2, 0);
-      all_credit(CREDIT_ALL);
+      setup_template_lanes(round == 0 ? 25 : round < 3 ? 3 - round : 1, 1, round < 3 ? 2 : 1, pace_skip);
+      all_credit(pace_skip == 0 ? CREDIT_ALL : CREDIT_PATTERN);
       start_lanes();
       wait_lanes_running();
-      issue.delete();
-      reference = new(active_marker_enable, active_interval, MARKER_SYMBOLS);
-      for (longint n = 0; issue.size() < 8000 && n < 20000; n++) if (reference.step()) issue.push_back(n);
-      for (int write = 0; write < (round == 0 ? 2 : 6); write++) begin
-        wait_cycles($urandom_range(60, 200));
+      pacer_schedule(pace_skip, 6000, issue, boundaries);
+      start = common_start();
+      sweep_longest_ns = 0.0;
+      for (int write = 0; write < (round == 0 ? 2 : round < 3 ? 6 : 50); write++) begin
+        if (round < 3) begin
+          wait_cycles($urandom_range(60, 200));
+        end else begin
+          lead = 20 + (write / 5) % 10;
+          target = -1;
+          foreach (boundaries[i])
+            if (target < 0 && start + boundaries[i] - lead > cycle + 1) target = start + boundaries[i] - lead;
+          if (target < 0) fail("bench: the writes ran past the pacer schedule");
+          else wait_cycles(target - cycle);
+        end
         line = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         for (int t = 0; t < LANES; t++) loose[t] = 1;
-        template_write(round == 0 ? 7 + write : write % (3 - round), line);
+        template_write(round == 0 ? 7 + write : round < 3 ? write % (3 - round) : 0, line);
         wait_responses();
         response_cycle = cycle;
         first_exact = 0;
-        while (first_exact < issue.size() - 1 && common_start() + issue[first_exact] <= response_cycle) first_exact++;
+        while (first_exact < issue.size() - 1 && start + issue[first_exact] <= response_cycle) first_exact++;
         for (int t = 0; t < LANES; t++) begin
           streams[t].source.store = store.copy();
           streams[t].source.store.length = reg_length;
@@ -1059,10 +1181,28 @@ module ppg_top_tb;
         for (int waited = 0; loose[0] && waited < 3000; waited++) @(core_tick);
         if (loose[0]) fail("template words after the response never matched the new line");
       end
+      if (round >= 3)
+        $display("TEMPLATE_WRITE to a line held in every reader slot, PACE_SKIP %0d: longest response %.3f ns, bound %.3f ns",
+                 pace_skip, sweep_longest_ns, write_bound_ns(pace_skip));
       wait_cycles(200);
       check_flags_clean("template write in streaming");
     end
   endtask
+
+  // cycles of the tiles' pins, from the start tag, in which the pacer issues template words and ends pairs
+  function automatic void pacer_schedule(int pace_skip, int words, ref longint issue[$], ref longint boundaries[$]);
+    lane_schedule reference;
+    longint pair;
+    reference = new(active_marker_enable, active_interval, MARKER_SYMBOLS);
+    issue.delete();
+    boundaries.delete();
+    for (longint n = 0; issue.size() < words && n < 4 * words; n++) begin
+      if (pace_skip != 0 && n % pace_skip == pace_skip - 1) continue;
+      pair = reference.pair;
+      if (reference.step()) issue.push_back(n);
+      if (reference.pair != pair) boundaries.push_back(n);
+    end
+  endfunction
 
   task automatic test_config();
     bit [255:0] lines[256];
@@ -1293,6 +1433,7 @@ module ppg_top_tb;
   endtask
 
   task automatic reset_in_traffic(string what, bit core, bit host, real length_ns);
+    timing_off();
     record_only = 1;
     expected_responses.delete();
     for (int i = 0; i < 3; i++) template_write(100 + i, {8{$urandom}});
@@ -1466,6 +1607,9 @@ module ppg_top_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
+    if (write_responses > 0)
+      $display("TEMPLATE_WRITE responses timed: %0d, longest %.3f ns, least margin to the bound %.3f ns", write_responses,
+               write_longest_ns, write_margin_ns);
     $display("%s: %0d core cycles, %0d host cycles", test_name, cycle, host_cycle);
     finish_bench();
   end
