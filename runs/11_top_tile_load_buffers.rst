@@ -1,5 +1,5 @@
 Top, stronger buffers at the tiles' pins (failed sign-off)
-=========================================================
+==========================================================
 
 Run 10 left flat timing through the hierarchy 3.0 ps short at SS, on a broadcast path into
 ``u_tile_2`` whose cells the ECO's repair had not touched: the tile's Liberty view gives scalar

@@ -13,8 +13,8 @@ ppg_tile,exceptions,2
 ppg_tile,hold_slack_ns,0.006976
 ppg_tile,lane_line_rate_gbps,212.497
 ppg_tile,period_ns,0.8889
-ppg_tile,power_mw,33.6957
-ppg_tile,setup_slack_ns,0.005004
+ppg_tile,power_mw,33.7147
+ppg_tile,setup_slack_ns,0.012124
 ppg_tile,synth_cells,27312
 ppg_tile,timed_endpoints,14998
 ppg_tile,wire_length_um,264119
@@ -23,17 +23,17 @@ ppg_top,bench_bcast_latency_spread_cycles,0
 ppg_top,bench_symbols_per_credit,20
 ppg_top,bench_virus_end_ns,2904
 ppg_top,bench_virus_start_ns,1212
-ppg_top,cell_area_um2,3096.97
+ppg_top,cell_area_um2,3418.67
 ppg_top,core_area_um2,127035
 ppg_top,die_area_um2,127564
 ppg_top,excepted_endpoints,604
 ppg_top,exceptions,13
-ppg_top,hold_slack_ns,0.010181
+ppg_top,hold_slack_ns,0.009811
 ppg_top,lane_line_rate_gbps,212.497
 ppg_top,max_delays_ns,0.8889
 ppg_top,period_ns,0.8889
-ppg_top,power_mw,322.528
-ppg_top,setup_slack_ns,0.002751
+ppg_top,power_mw,323.769
+ppg_top,setup_slack_ns,-0.011811
 ppg_top,synth_cells,13480
 ppg_top,timed_endpoints,19246
-ppg_top,wire_length_um,489134
+ppg_top,wire_length_um,436347

@@ -9,50 +9,61 @@ broadcast stream to the tiles.
 
 ![routed lane tile](runs/ppg_tile_final.png)
 
-The routed lane tile (run 07): an L of 104.2 um with the south-east notch kept free for the SerDes TX
-control block, M5 and M6 power straps, the 200 output pins along the south edge west of the notch.
+The routed lane tile (run 18, the layout of run 07 with its final threshold-voltage swaps taken to
+12 ps): an L of 104.2 um with the south-east notch kept free for the SerDes TX control block, M5 and
+M6 power straps, the 200 output pins along the south edge west of the notch.
 
 ![routed top](runs/ppg_top_final.png)
 
-The routed top (run 13, the same layout as run 10): eight tiles in a row with their notches open to the south edge, the top's
+The routed top (run 17): eight tiles in a row with their notches open to the south edge, the top's
 logic and both SRAMs in the centre column, the broadcast strip and hubs along the north.
+
+![drop map of the top](runs/ppg_top_ir.png)
+
+Static drop at virus power in the top (run 17, `make ir-map`), VDD above VSS, with each tile's drop at
+its pins and the worst placement on each net framed in red (u_tile_3 on VDD, u_tile_1 on VSS). The
+per-placement table is `runs/17_placement_ir.rst`.
 
 ## Targets and measured figures
 
-Both levels are signed off by the project's sign-off command: `signoff run signoff/ppg_tile.toml`
-gives SIGNOFF PASS (run 07, flow of commit dfe409f, tile RTL unchanged since 0fc9e88), and
-`signoff run signoff/ppg_top.toml` gives SIGNOFF PASS (run 10, flow of commit 0337864). The
-project's own checks (`make checks`) are listed in the table with their results; what they still
-miss is under "What is open".
+The tile is signed off: `signoff run signoff/ppg_tile.toml` gives SIGNOFF PASS (run 18, flow of
+commit a0af561). The top is not signed off: `signoff run signoff/ppg_top.toml` on run 17 (flow of commit
+a0af561) failed on two items of slack at the top's input ports, both listed in `signoff/pending`,
+and on the router's patches, which the ECO stage's second round dropped from the database (fixed
+in the flow, run 19). The project's own checks (`make checks`) are in the table with their results.
+What is open is listed under "What is open".
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | tile cells, first synthesis | about 27,000 | 27,459 at `MARKER_SYMBOLS` 32 | 02, 645ee6c |
 | top cells, own logic | about 11,000 | 13,493 (tiles as black boxes) | CI early synthesis, d6287e2 |
-| `clk_core` setup at SS, tile routed | 888.9 ps, 5% OCV | +5.0 ps | 07, dfe409f |
-| hold at FF, tile routed | 0 ps or more | +7.0 ps | 07, dfe409f |
-| tile clock skew, insertion delay | at most 80 ps, at most 250 ps | 58 ps, 227 ps | 07, dfe409f |
-| tile utilization of the L | 52% | 55.4% of the L's rows at the final layout, 51.4% at placement (`make checks`) | 07, dfe409f |
-| tile static IR drop at virus power | 0.4% (tile share) | 0.27% | 07, dfe409f |
-| tile power, virus and sustained PRBS31, TT | virus above PRBS31 | 34.4 mW and 28.7 mW (`make power-compare`, layout b of run 07) | 07, 03656db |
-| SLVT share, tile | at most 32% | 19.3% (`make checks`, layout b of run 07) | 07, bfee32f |
-| tile DRC and LVS | none beyond a stock block's | 0 router violations, DRC and LVS pass | 07, dfe409f |
-| coverage, tile bench | 90% lines and branches | 100% lines, 99.2% branches | 07, dfe409f |
-| coverage, top bench | 90% lines and branches | 99.7% lines, 98.2% branches | bench run, 03656db |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | 07 and bench run, 03656db |
-| symbols per credit | 20 | 20 | 07, dfe409f and 08 |
-| broadcast to SerDes latency | at most 10 cycles | 8 | 07, dfe409f |
-| latency spread over tiles | 0 | 0 | top bench, 03656db |
-| top setup at SS, routed | 888.9 ps, 5% OCV | +12.1 ps (centre column); recovery +2.8 ps on `rst_core_n` | 10, 0337864; 13 |
-| top hold at FF, routed | 0 ps or more | +10.2 ps | 10, 0337864; 13 |
-| top slew | at most 320 ps | 296.8 ps at worst, 0 pins over | 10, 0337864; 13 |
-| skew through the hierarchy | at most 100 ps | 88.3 ps at SS, 95.0 ps at FF (`make checks`) | 10, 0337864; 13 |
-| flat timing through the hierarchy | 0 ps or more | setup -3.0 ps at SS into u_tile_2 (`make checks`, pending); hold +7.0 ps at FF | 10, 0337864; 13 |
-| SLVT share, top | at most 32% | 0.5% (`make checks`) | 10, 0337864; 13 |
-| top static IR drop at virus power | 2.0% | passed in sign-off; 1.64% on VDD at the tile pins (`make checks`) | 10, 0337864; 13 |
-| drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD) | 10, 0337864; 13 |
-| scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 10, 0337864; 13 |
-| top DRC and LVS, routed | none beyond a stock block's | 0 router violations, DRC and LVS pass | 10, 0337864; 13 |
+| `clk_core` setup at SS, tile routed | 888.9 ps, 5% OCV | +12.1 ps | 18, a0af561 |
+| hold at FF, tile routed | 0 ps or more | +7.0 ps | 18, a0af561 |
+| tile clock skew, insertion delay | at most 80 ps, at most 250 ps | 58 ps, 227 ps | 18, a0af561 |
+| tile utilization of the L, at placement | 52% within one point | 51.0% of the L's rows at placement (`make checks`); 55.2% at the final layout, reported only | 18, a0af561 |
+| tile static IR drop at virus power | 0.4% (tile share) | 0.27% | 18, a0af561 |
+| tile power, virus and sustained PRBS31, TT | virus above PRBS31 | 33.7 mW (run 18) and 28.7 mW (`make power-compare`, layout b of run 07) | 18 and 07 |
+| SLVT share, tile | at most 32% | 18.2% (`make checks`) | 18, a0af561 |
+| tile DRC and LVS | none beyond a stock block's | 0 router violations, DRC and LVS pass | 18, a0af561 |
+| coverage, tile bench | 90% lines and branches | 100% lines, 99.2% branches | 18, a0af561 |
+| coverage, top bench | 90% lines and branches | 99.7% lines, 98.2% branches | 17, a0af561 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 18 and 17, a0af561 |
+| symbols per credit | 20 | 20 | 17, a0af561 |
+| broadcast to SerDes latency | at most 10 cycles | 8 | 17, a0af561 |
+| latency spread over tiles | 0 | 0 (from the pacer's schedule, not probed at the tiles' pins) | 17, a0af561 |
+| `TEMPLATE_WRITE` response time | the Interface document's bound | 22.0 ns against 24.7 ns (`PACE_SKIP` 0), 24.0 ns against 25.6 ns (18) | top bench, a0af561 |
+| top setup at SS, routed | 888.9 ps, 5% OCV | -11.8 ps from `serdes_credit_5` into u_tile_5 and recovery -8.1 ps on `rst_core_n` (both pending); +10.4 ps between registers across the tiles' pins | 17, a0af561 |
+| top hold at FF, routed | 0 ps or more | +9.8 ps | 17, a0af561 |
+| top slew | at most 320 ps | no pin over its limit; the tiles' pins within their 40 ps bound (24.7 ps at worst) | 17, a0af561 |
+| skew through the hierarchy | at most 100 ps | 76.6 ps at SS, 96.5 ps at FF (`make checks`) | 17, a0af561 |
+| flat timing through the hierarchy | 0 ps or more | setup +5.8 ps at SS, hold +7.0 ps at FF, both modes (`make checks`) | 17, a0af561 |
+| tile pins, views against flat timing | the views no kinder than flat timing | worst +10.4 ps through the views and +31.0 ps flat at SS; the views at least 4.0 ps stricter than flat at every pin at SS and at every input at FF (`make checks`) | 17, a0af561 |
+| SLVT share, top | at most 32% | 0.9% (`make checks`) | 17, a0af561 |
+| top static IR drop at virus power | 2.0% | passed in sign-off; 1.66% at worst | 17, a0af561 |
+| drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD; `make checks`, table in `runs/17_placement_ir.rst`) | 17, a0af561 |
+| scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 17 and 18, a0af561 |
+| top DRC and LVS, routed | none beyond a stock block's | LVS passes; 24,284 DRC markers and 32,963 router rule violations where the ECO's second round dropped the router's patches (run 19 routes with the fix) | 17, a0af561 |
+| outline, bounding box | tile at most 11,000 um2, top at most 128,500 um2 | 10,862 um2 and 127,564 um2 | 18 and 17, a0af561 |
 
 ## RTL freeze
 
@@ -62,30 +73,35 @@ review finding or a failing test, named in its commit message. CI measures cover
 
 ## What is open
 
-- Flat timing through the hierarchy misses setup by 3.0 ps at SS (TNS -3.8 ps) on a broadcast path
-  from `u_bcast_hub_west` into `u_tile_2`, which the top's sign-off passes through the tile's view.
-  The view's setup times are scalars, taken with sharp edges at the tile's pins, so the top's
-  repair does not see that the BUFx4 pair buffers drive the pins slowly (the tile's own input buffer
-  then takes 98 ps). The ECO gives the paths into the tiles 60 ps of margin, which took the miss
-  from -19.4 ps (run 09) to -3.0 ps. Making the pair buffers BUFx12f at the ECO (runs 11 and 12)
-  met the timing but left one slew miss, and with a second ECO round the stream lost two M2 wires
-  where KLayout joined paths with short end segments (LVS `gds/wires`); that flow was set aside
-  (see runs 11 and 12). The miss stands in `signoff/pending`.
-- The thinnest sign-off margin is recovery on `rst_core_n`, +2.8 ps at SS: the reset's input budget
-  counts from the mean arrival of the top's registers, which wait for the tiles, and its one-period
-  bound ignores the capture clock.
-- The ECO stage sets the tiles' margin as setup uncertainty on their clock pins, which also drops
-  the clock's 8 ps of hold uncertainty at those pins in that session, so the ECO repairs hold into
-  the tiles without it. Sign-off, which reads the SDC alone, reads hold +10.2 ps at FF.
-- Skew through the hierarchy is 95.0 ps at FF against 100 ps. The trunk's wire takes about the
-  same time at both corners while the cells are faster at FF, so the tiles stand about 55 ps later
-  relative to the top's registers at FF than at SS; a trunk with more, shorter stages would narrow
-  that.
-- Two top mutants survive (28 of 30 caught, above the bar): a stuck-at-1 on tile 7's tag parity check,
-  which no input of the top can reach since the top always sends good parity (the tile bench catches
-  it), and an address bit of the template reader's stale-slot marks, which only delays a
-  `TEMPLATE_WRITE` response by a few cycles, for which the specification gives no bound.
-- The tile's hold margin is 7.0 ps at FF alone. Flat timing reads no hold miss inside the tiles.
+- The top's sign-off misses setup by 11.8 ps at SS from `serdes_credit_5` into u_tile_5 (10.6 ps
+  from `serdes_credit_4`) and recovery by 8.1 ps on `rst_core_n` (run 17, both in
+  `signoff/pending`). Both are input ports whose budgets count from the mean arrival of the top's
+  registers. The tile trunk's delay is mostly wire and the top's register tree mostly cells, so the
+  tiles stand 30 to 40 ps later than the top's registers at FF and 8 to 27 ps earlier at SS. The
+  ECO's balance then put 54 ps of delay ahead of the top's registers at SS, which moved the
+  reset's launch, and the hold repair put about 200 ps of buffers on the east tiles' credit inputs,
+  which closed their setup window. Flat timing through the hierarchy passes both paths (+5.8 ps at
+  worst), since it takes the mean over the tiles' registers as well. A trunk with repeaters every 60
+  um or so, whose delay is mostly cells, is the fix in hand; it needs the top's whole flow again.
+- Skew through the hierarchy is 96.5 ps at FF against 100 ps, for the same reason.
+- Run 17's database lost the router's patches in the ECO's second round, which extracted before it
+  wrote the database (`routing` failed on minimum area and corner spacing). The ECO stage now writes
+  the database before each extraction; run 19 routed the same layout with it.
+- The tile's hold margin is 7.0 ps at FF, on paths between neighbouring entries of the template
+  buffer; a 22 ps hold margin in repair (run 14) added 1,757 buffers and cost 13 ps of setup.
+- The recovery bound on the resets ignores the capture clock while the launch counts from the mean
+  arrival of the top's registers, so any balance that moves those registers moves the reset's slack.
+- A timing view's output arc is the latest path, and the top reads it as the earliest too, so hold
+  from the tiles' outputs is up to 12.5 ps kinder through the views than flat (run 13's layout);
+  `make check-boundary` prints it without judging it, and flat timing's hold check covers those paths.
+- The top bench takes the broadcast latency from the pacer's schedule, not from the tiles' pins:
+  sign-off's mutant runs simulate the top flattened, where the tiles' ports no longer exist, and a
+  bench may not reach inside the design. The tile bench measures it at its own pins.
+- One top mutant survives (29 of 30 caught): a stuck-at-1 on tile 7's tag parity check, which no
+  input of the top can reach (the specification's Verification section gives the reasoning); the
+  tile bench catches it.
+- `make signoff` has not been run from a clean checkout on this flow; run 13 did so for the flow of
+  commit 0337864.
 
 ## Use
 
@@ -96,13 +112,16 @@ and the OpenROAD flow scripts' ASAP7 platform files at `$FLOW_HOME/platforms/asa
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` after a check of the tools |
-| `make ci` | model self-checks, both benches with coverage and mutants under `signoff`, the four-state reset check, the tile flow through global placement with its floorplan check, and `signoff run --early` on both levels |
+| `make ci` | model self-checks, both benches with coverage and mutants under `signoff`, the four-state reset check, the stream case, the tile flow through global placement with its floorplan check, and `signoff run --early` on both levels |
+| `make stream-case` | a hand-written DEF with short wire ends, on which the stream's check must fail as written and pass once `flow/def_wire_ends.py` has split them |
 | `make model` | regenerates the bench vectors in `tests/cases/` |
 | `make tile` | the tile from RTL to GDS and its views in `build/ppg_tile/` |
 | `make top` | the top from RTL to GDS in `build/ppg_top/`, from the routed tile's views |
 | `make signoff` | both levels to GDS, `signoff run` on each, the scan shift through every chain of both levels, and `make checks` |
-| `make checks` | the project's own checks: flat timing and skew through the hierarchy, SLVT share per level, utilization of the tile's L, drop at each tile placement |
+| `make checks` | the project's own checks: flat timing and skew through the hierarchy, the tiles' views against flat timing at every tile pin, SLVT share per level, utilization of the tile's L at placement, drop at each tile placement |
+| `make ir-map` | the per-placement drop as a table and a picture of the top's drop map |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, the per-placement drop and the virus activity in `build/handoff/` |
+| `make handoff-check` | reads the hand-off views back as the chip's top would |
 | `make power-compare` | the routed tile's power under the virus and under the sustained PRBS31 workload |
 | `scripts/scan_shift.sh DB [DB ...]` | scan shift simulation through every chain of a level and its macros |
 
