@@ -15,7 +15,7 @@ M6 power straps, the 200 output pins along the south edge west of the notch.
 
 ![routed top](runs/ppg_top_final.png)
 
-The routed top (run 17): eight tiles in a row with their notches open to the south edge, the top's
+The routed top (run 19): eight tiles in a row with their notches open to the south edge, the top's
 logic and both SRAMs in the centre column, the broadcast strip and hubs along the north.
 
 ![drop map of the top](runs/ppg_top_ir.png)
@@ -27,11 +27,12 @@ per-placement table is `runs/17_placement_ir.rst`.
 ## Targets and measured figures
 
 The tile is signed off: `signoff run signoff/ppg_tile.toml` gives SIGNOFF PASS (run 18, flow of
-commit a0af561). The top is not signed off: `signoff run signoff/ppg_top.toml` on run 17 (flow of commit
-a0af561) failed on two items of slack at the top's input ports, both listed in `signoff/pending`,
-and on the router's patches, which the ECO stage's second round dropped from the database (fixed
-in the flow, run 19). The project's own checks (`make checks`) are in the table with their results.
-What is open is listed under "What is open".
+commit a0af561). The top is not signed off: `signoff run signoff/ppg_top.toml` gives SIGNOFF OPEN
+(run 19, flow of commit a0af561), with 28 checks passed and the two items of slack at the top's input
+ports in `signoff/pending` open. Run 17 had the same layout and timing but lost the router's patches
+in the ECO stage (routing and DRC failed), which run 19's stage keeps. The project's own checks
+(`make checks`) all pass; they are in the table with their results. What is open is listed under
+"What is open".
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -52,8 +53,8 @@ What is open is listed under "What is open".
 | broadcast to SerDes latency | at most 10 cycles | 8 | 17, a0af561 |
 | latency spread over tiles | 0 | 0 (from the pacer's schedule, not probed at the tiles' pins) | 17, a0af561 |
 | `TEMPLATE_WRITE` response time | the Interface document's bound | 22.0 ns against 24.7 ns (`PACE_SKIP` 0), 24.0 ns against 25.6 ns (18) | top bench, a0af561 |
-| top setup at SS, routed | 888.9 ps, 5% OCV | -11.8 ps from `serdes_credit_5` into u_tile_5 and recovery -8.1 ps on `rst_core_n` (both pending); +10.4 ps between registers across the tiles' pins | 17, a0af561 |
-| top hold at FF, routed | 0 ps or more | +9.8 ps | 17, a0af561 |
+| top setup at SS, routed | 888.9 ps, 5% OCV | -11.8 ps from `serdes_credit_5` into u_tile_5 and recovery -8.1 ps on `rst_core_n` (both pending); +10.4 ps between registers across the tiles' pins | 17 and 19, a0af561 |
+| top hold at FF, routed | 0 ps or more | +9.8 ps | 17 and 19, a0af561 |
 | top slew | at most 320 ps | no pin over its limit; the tiles' pins within their 40 ps bound (24.7 ps at worst) | 17, a0af561 |
 | skew through the hierarchy | at most 100 ps | 76.6 ps at SS, 96.5 ps at FF (`make checks`) | 17, a0af561 |
 | flat timing through the hierarchy | 0 ps or more | setup +5.8 ps at SS, hold +7.0 ps at FF, both modes (`make checks`) | 17, a0af561 |
@@ -62,7 +63,7 @@ What is open is listed under "What is open".
 | top static IR drop at virus power | 2.0% | passed in sign-off; 1.66% at worst | 17, a0af561 |
 | drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD; `make checks`, table in `runs/17_placement_ir.rst`) | 17, a0af561 |
 | scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 17 and 18, a0af561 |
-| top DRC and LVS, routed | none beyond a stock block's | LVS passes; 24,284 DRC markers and 32,963 router rule violations where the ECO's second round dropped the router's patches (run 19 routes with the fix) | 17, a0af561 |
+| top DRC and LVS, routed | none beyond a stock block's | 0 router violations, DRC and LVS pass (run 17 lost the router's patches and failed both) | 19, a0af561 |
 | outline, bounding box | tile at most 11,000 um2, top at most 128,500 um2 | 10,862 um2 and 127,564 um2 | 18 and 17, a0af561 |
 
 ## RTL freeze
@@ -74,7 +75,7 @@ review finding or a failing test, named in its commit message. CI measures cover
 ## What is open
 
 - The top's sign-off misses setup by 11.8 ps at SS from `serdes_credit_5` into u_tile_5 (10.6 ps
-  from `serdes_credit_4`) and recovery by 8.1 ps on `rst_core_n` (run 17, both in
+  from `serdes_credit_4`) and recovery by 8.1 ps on `rst_core_n` (runs 17 and 19, both in
   `signoff/pending`). Both are input ports whose budgets count from the mean arrival of the top's
   registers. The tile trunk's delay is mostly wire and the top's register tree mostly cells, so the
   tiles stand 30 to 40 ps later than the top's registers at FF and 8 to 27 ps earlier at SS. The
@@ -84,9 +85,6 @@ review finding or a failing test, named in its commit message. CI measures cover
   worst), since it takes the mean over the tiles' registers as well. A trunk with repeaters every 60
   um or so, whose delay is mostly cells, is the fix in hand; it needs the top's whole flow again.
 - Skew through the hierarchy is 96.5 ps at FF against 100 ps, for the same reason.
-- Run 17's database lost the router's patches in the ECO's second round, which extracted before it
-  wrote the database (`routing` failed on minimum area and corner spacing). The ECO stage now writes
-  the database before each extraction; run 19 routed the same layout with it.
 - The tile's hold margin is 7.0 ps at FF, on paths between neighbouring entries of the template
   buffer; a 22 ps hold margin in repair (run 14) added 1,757 buffers and cost 13 ps of setup.
 - The recovery bound on the resets ignores the capture clock while the launch counts from the mean
@@ -100,6 +98,11 @@ review finding or a failing test, named in its commit message. CI measures cover
 - One top mutant survives (29 of 30 caught): a stuck-at-1 on tile 7's tag parity check, which no
   input of the top can reach (the specification's Verification section gives the reasoning); the
   tile bench catches it.
+- Sign-off's reference register for the port budgets, chosen over SS, TT and FF, stands 21 ps later
+  at SS than the flow's, chosen over SS and FF, so the flow reads the top's input paths about 20 ps
+  better than sign-off.
+- The hand-off (`make handoff`, `make handoff-check`) has not been run on this layout; on run 13's it
+  wrote every view, and the read-back check failed its timing part on the top's models.
 - `make signoff` has not been run from a clean checkout on this flow; run 13 did so for the flow of
   commit 0337864.
 
