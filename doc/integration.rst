@@ -5,13 +5,13 @@ Organdy-PPG is delivered as the hardened block ``ppg_top``, which contains the e
 (``ppg_tile``, instances ``u_tile_0`` to ``u_tile_7``, all R0), the two template SRAMs, the host port
 and the broadcast. The chip places it as one block with its SerDes TX control blocks in the eight
 notches of its south edge. Port behaviour, packets and registers are given in the Interface document,
-and the derivation of the budgets in the Specification. Most figures below are those of run 21, the
-layout of the flow of commit 7e1dc05, and each figure names the run it comes from.
+and the derivation of the budgets in the Specification. Most figures below are those of run 24, the
+build of release 1.0 from a clean checkout, and each figure names the run it comes from.
 
 Placement and outline
 ---------------------
 
-The block is 980.208 x 130.14 um and rectilinear (run 21). Its north edge faces the chip's core and
+The block is 980.208 x 130.14 um and rectilinear (run 24). Its north edge faces the chip's core and
 host logic, and its south edge faces the SerDes lanes. Eight notches, each 34.56 um wide and
 38.656 um high, are cut up from the south edge, one under the south-east corner of each tile. The
 east and west edges carry no pins. The exact outline is in ``ppg_top.outline`` of the hand-off.
@@ -28,7 +28,7 @@ Pins
 ----
 
 Signal pins are on M5 on the north and south edges, and on M7 at the notch ceilings. The positions
-below are in um from the block's origin and are read from its abstract (run 21).
+below are in um from the block's origin and are read from its abstract (run 24).
 
 ============================================= ========== ===== ======================================
 pins                                          edge       layer x (um)
@@ -77,24 +77,24 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_host`` each enter at one pin. The insertion delay from the pin to the registers
-is given at each corner below (run 21), as the mean over the top's registers and as the earliest and
+is given at each corner below (run 24), as the mean over the top's registers and as the earliest and
 latest register of both levels. The top's tree drives each tile's clock pin early by the tile's own
 insertion delay.
 
 ============ ====== =============== =============== ===============
 clock        corner mean (ps)       earliest (ps)   latest (ps)
 ============ ====== =============== =============== ===============
-``clk_core`` SS     418.0           396.8           487.8
-``clk_core`` TT     342.2           320.6           398.2
-``clk_core`` FF     301.9           280.4           349.9
-``clk_host`` SS     86.4            80.8            90.3
-``clk_host`` TT     66.3            60.6            70.0
-``clk_host`` FF     55.8            49.9            59.6
+``clk_core`` SS     466.2           442.4           533.0
+``clk_core`` TT     381.5           357.7           433.4
+``clk_core`` FF     336.2           312.5           381.2
+``clk_host`` SS     91.1            86.4            95.6
+``clk_host`` TT     69.9            65.3            74.3
+``clk_host`` FF     58.6            53.8            63.0
 ============ ====== =============== =============== ===============
 
 The port budgets below count from the mean arrival at the top's registers. The chip must therefore
 clock the registers that launch and capture the block's port signals one mean insertion delay after
-the edge at the block's clock pin. The worst port slacks of sign-off (run 21) bound how far those
+the edge at the block's clock pin. The worst port slacks of sign-off (run 24) bound how far those
 registers may stray from that time: a chip register that is late by ``s`` takes ``s`` from the block's
 input setup slack and from its output hold slack, and one that is early takes it from the input hold
 and output setup slack.
@@ -102,17 +102,18 @@ and output setup slack.
 ================================== ===================== ===================== ==============================
 ports                              late by at most (ps)  early by at most (ps) bound by
 ================================== ===================== ===================== ==============================
-``serdes_credit_N``                125.9                 30.5                  setup at SS, hold at FF
-``serdes_data_N``                  87.0                  108.1                 hold at FF, setup at SS
-``host_in_*``, ``host_out_ready``  409.5                 23.1                  setup at SS, hold at FF
-``host_in_ready``, ``host_out_*``  88.9                  690.1                 hold at FF, setup at SS
+``serdes_credit_N``                111.8                 35.4                  setup at SS, hold at FF
+``serdes_data_N``                  86.5                  110.5                 hold at FF, setup at SS
+``host_in_*``, ``host_out_ready``  418.1                 21.0                  setup at SS, hold at FF
+``host_in_ready``, ``host_out_*``  84.2                  703.9                 hold at FF, setup at SS
 ================================== ===================== ===================== ==============================
 
-Each figure is the worst over the group's ports at SS, TT and FF, and every group is bound by setup
-at SS and hold at FF. The hand-off's lists of port slack (``ppg_top_<corner>.ports``) count from the
-edge at the clock pin instead of the mean arrival. They therefore differ from these figures by the
-insertion delay of the register that stands for the mean, taken late for setup and early for hold
-(461 and 392 ps for ``clk_core`` at SS).
+Each figure is the worst over the group's ports at SS, TT and FF, and every group is bound by setup at
+SS and hold at FF. ``make port-margins`` times each corner with sign-off's own constraints and
+extraction of the ``func`` mode and prints these figures. The hand-off's lists of port slack
+(``ppg_top_<corner>.ports``) count from the edge at the clock pin instead of the mean arrival. They
+therefore differ from these figures by the insertion delay of the register that stands for the mean,
+taken late for setup and early for hold (512 and 415 ps for ``clk_core`` at SS).
 
 The two clocks are asynchronous to each other, and the chip needs no skew between them.
 
@@ -154,7 +155,7 @@ Scan
 ----
 
 The block has 36 scan chains of the kit's SDFH flops, each within one clock domain. The flops have
-only an inverted output, so some chains invert. The lengths below are those of run 21, in which the
+only an inverted output, so some chains invert. The lengths below are those of run 24, in which the
 shift through every chain passed.
 
 ============= ======================= ========== ============ ==============
@@ -184,27 +185,27 @@ workload                                      power
 ============================================= ========================
 tile, power virus                             33.7 mW (run 18)
 tile, sustained PRBS31                        28.7 mW (layout of run 07)
-top with eight tiles, power virus             323.9 mW (run 21)
+top with eight tiles, power virus             324.6 mW (run 24)
 ============================================= ========================
 
 The static drop at each tile placement is the top's drop at the tile's pins plus the tile's own drop,
-at 1.25 times virus power, against the limit of 3.0% (run 21).
+at 1.25 times virus power, against the limit of 3.0% (run 24).
 
 ============ ============== ============== ============== ==============
 placement    VDD top (%)    VDD sum (%)    VSS top (%)    VSS sum (%)
 ============ ============== ============== ============== ==============
 ``u_tile_0`` 1.279          1.933          1.095          1.643
-``u_tile_1`` 1.065          1.666          1.253          1.841
-``u_tile_2`` 1.062          1.663          1.170          1.738
-``u_tile_3`` 1.627          2.368          1.095          1.643
-``u_tile_4`` 1.214          1.852          1.085          1.630
-``u_tile_5`` 1.503          2.214          1.142          1.702
+``u_tile_1`` 1.066          1.667          1.254          1.842
+``u_tile_2`` 1.063          1.663          1.171          1.738
+``u_tile_3`` 1.627          2.369          1.095          1.643
+``u_tile_4`` 1.214          1.852          1.084          1.630
+``u_tile_5`` 1.505          2.216          1.143          1.703
 ``u_tile_6`` 1.365          2.041          1.236          1.820
 ``u_tile_7`` 1.352          2.024          0.889          1.386
 ============ ============== ============== ============== ==============
 
 The tile's own drop is 0.268% on VDD and 0.220% on VSS at virus power (run 18). The worst placement
-is ``u_tile_3`` on VDD, 2.368% (run 21, ``make ir-map`` in ``make handoff``).
+is ``u_tile_3`` on VDD, 2.369% (run 24, ``make ir-map`` in ``make handoff``).
 
 Hand-off
 --------
@@ -224,7 +225,8 @@ Liberty                         timing models of both levels at SS, TT and FF, o
                                 input edges that the models were written with
 netlist                         the routed netlist of each level, with fill and tap cells, and one
                                 without them for simulation
-SPEF                            sign-off's extraction of each level at SS, TT and FF
+SPEF                            sign-off's extraction of each level at SS, TT and FF; the kit has
+                                one set of RC rules, so the three files hold the same parasitics
 SDC                             constraints of both levels for ``func`` and ``shift``
 drop                            the table above, and a map of the top's drop
 virus activity                  SAIF of the tile's netlist over the virus window of the tile bench
@@ -244,7 +246,7 @@ clock-to-output arcs at the earliest arrival are in a second library per corner,
 with ``read_liberty -min``. The top's models are written on the input edges that the sign-off drivers
 give (a BUFx4 over the port's wire), without the outputs' 4 fF loads, which the chip's own timing adds.
 Timed in a design of one instance and read that way, they agree with the flat timing of the top's
-ports within 2.4, 1.6 and 1.2 ps at SS, TT and FF (``make handoff-check`` on the hand-off of run 21,
+ports within 2.4, 1.9 and 1.5 ps at SS, TT and FF (``make handoff-check`` on the hand-off of run 24,
 tolerance 3 ps). Six ports are not compared: the two clock pins, which carry the insertion delays,
 ``scan_en`` and ``test_mode``, which case analysis holds, and the two resets, whose one-period bound
 the model writer turns into checks against a clock edge. The resets' bound stays with the SDC. The tile's models (run 18) carry
@@ -252,5 +254,10 @@ each output's load twice in their clock-to-output arcs (5 to 9 ps late at SS), w
 takes as pessimistic for setup. The models also list VDD and VSS as plain inputs.
 
 Not checked: capture at speed with ``test_mode`` at 1 and ``scan_en`` at 0, which no mode times; the
-drop under a bump map other than the grid above; the chip's own routing at the notch corners.
+drop under a bump map other than the grid above; the chip's own routing at the notch corners. Sign-off's
+DRC runs the kit's deck on a random draw of windows (278 of the top's 1,386 and 36 of the tile's 121
+in each draw; two more draws of the top and three of the tile passed on the same layout), so windows
+that no draw reached were not checked, and markers of the rules that stock blocks break too are not
+judged. The kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins, and no device
+is extracted.
 

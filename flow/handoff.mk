@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-files handoff-check
+.PHONY: handoff handoff-files handoff-check port-margins
 
 # hand-off views
 # Both levels' layouts, abstracts, timing models, netlists, parasitics and constraints, the
@@ -149,4 +149,22 @@ handoff-check:
 	    > $(HANDOFF_CHECK)/$$part.log 2>&1 || status=1; \
 	  grep -E "^(ok|FAIL|note|handoff check)" $(HANDOFF_CHECK)/$$part.log \
 	    || { echo "FAIL handoff check $$part: no result, see $(HANDOFF_CHECK)/$$part.log"; status=1; }; \
+	done; exit $$status
+
+# port margins for the Integration document
+# The worst setup and hold slack of each port group at each corner, timed with sign-off's own
+# constraints and extraction of the top's func mode, which count from the mean arrival at the
+# top's registers. Read from a finished sign-off run; nothing is rebuilt.
+PORT_MARGINS = $(HANDOFF_VIEWS)/port_margins
+
+port-margins:
+	@mkdir -p $(PORT_MARGINS)
+	@status=0; for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  CORNER=$$corner MODE=func TOP_DB=$(TOP_OUT)/6_final.odb TILE_LIB=$(TILE_VIEWS)/ppg_tile_$$lower.lib SIGNOFF=$(TOP_SIGNOFF) \
+	    OUT=$(PORT_MARGINS)/func_$$lower.txt \
+	    taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_margins.tcl \
+	    > $(PORT_MARGINS)/func_$$lower.log 2>&1 \
+	    || { echo "FAIL port margins at $$corner, see $(PORT_MARGINS)/func_$$lower.log"; rm -f $(PORT_MARGINS)/func_$$lower.txt; status=1; continue; }; \
+	  echo "func at $$corner"; cat $(PORT_MARGINS)/func_$$lower.txt; \
 	done; exit $$status
