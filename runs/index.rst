@@ -5,8 +5,9 @@ One row for each run that decided something. WNS, TNS and hold are at SS (hold a
 has a fast corner), in ps. Overflow is the global router's, DRC the detailed router's count. Runs 06
 and 07 are the tile's sign-off runs, which gave SIGNOFF PASS; run 08 is the top's first full sign-off,
 run 09 the top's first SIGNOFF PASS, and run 10 the layout that ``make signoff`` rebuilt exactly from a
-clean checkout in run 13. Run 23 gives the figures of the README. Run 17's drop at each tile
-placement is tabled in ``17_placement_ir.rst``. A run without a commit ran on changes that were not
+clean checkout in run 13. Run 24, release 1.0, gives the figures of the README, and repeated run 23
+to the last digit. The drop at each tile placement is tabled for run 17 in ``17_placement_ir.rst``
+and for run 24 in ``24_placement_ir.rst``. A run without a commit ran on changes that were not
 committed as they stood.
 
 === ======================================== ======= ====== ==== ====== ======== === ======== ====== ==================================
@@ -35,4 +36,5 @@ run level and stage                          commit  WNS    TNS  hold   overflow
 21  top, SLVT trunk, trial of the flow      none    +7.8   0    +9.3   0        0   3,434    23,222 ``21_top_slvt_trunk.rst``
 22  both, make signoff, clean clone          20ef167 +10.7  0    +8.9   0        0   3,422    23,049 ``22_clean_make_signoff.rst``
 23  both, make signoff, clean clone          30f0ebb +11.6  0    +9.4   0        0   3,438    23,271 ``23_clean_make_signoff.rst``
+24  both, release 1.0, clean clone           2396db4 +11.6  0    +9.4   0        0   3,438    23,271 ``24_release_1_0.rst``
 === ======================================== ======= ====== ==== ====== ======== === ======== ====== ==================================

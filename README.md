@@ -15,60 +15,91 @@ M6 power straps, the 200 output pins along the south edge west of the notch.
 
 ![routed top](runs/ppg_top_final.png)
 
-The routed top (run 23): eight tiles in a row with their notches open to the south edge, the top's
+The routed top (run 24, release 1.0): eight tiles in a row with their notches open to the south edge, the top's
 logic and both SRAMs in the centre column, the broadcast strip and hubs along the north.
 
 ![drop map of the top](runs/ppg_top_ir.png)
 
-Static drop at virus power in the top (run 17, `make ir-map`), VDD above VSS, with each tile's drop at
-its pins and the worst placement on each net framed in red (u_tile_3 on VDD, u_tile_1 on VSS). The
-per-placement table is `runs/17_placement_ir.rst`.
+Static drop at virus power in the top (run 24, `make ir-map` in `make handoff`), VDD above VSS, with
+each tile's drop at its pins and the worst placement on each net framed in red (u_tile_3 on VDD,
+u_tile_1 on VSS). The per-placement table is `runs/24_placement_ir.rst`.
 
 ## Targets and measured figures
 
-Both levels are signed off. `make signoff` from a clean checkout of commit 30f0ebb, with an empty
-`build/` folder and an empty HOME (run 23), rebuilt the tile and the top from RTL to GDS and gave
-SIGNOFF PASS on each level (`signoff run signoff/ppg_tile.toml`, `signoff run signoff/ppg_top.toml`),
-the scan shift through every chain and every own check (`make checks`) passing. The figures below
-are run 23's unless the row names another run. Run 22 did the same for commit 20ef167, the flow
-before the SLVT trunk, and passed too (`runs/22_clean_make_signoff.rst`).
+Both levels are signed off at release 1.0, commit 2396db4. `make signoff` from a clean checkout of
+2396db4, with an empty `build/` folder and an empty HOME (run 24), rebuilt the tile and the top from
+RTL to GDS and gave SIGNOFF PASS on each level (`signoff run signoff/ppg_tile.toml`,
+`signoff run signoff/ppg_top.toml`), the scan shift through every chain and every own check
+(`make checks`) passing; `signoff run --release` then gave SIGNOFF PASS on both levels. The figures
+below are run 24's unless the row names another run. Run 24 repeated run 23 (commit 30f0ebb, the same
+RTL, flow and constraints) to the last digit: the same DEF and netlist at both levels. Run 22 did the
+same for commit 20ef167, the flow before the SLVT trunk, and passed too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | tile cells, first synthesis | about 27,000 | 27,459 at `MARKER_SYMBOLS` 32 | 02, 645ee6c |
 | top cells, own logic | about 11,000 | 13,493 (tiles as black boxes) | CI early synthesis, d6287e2 |
-| `clk_core` setup at SS, tile routed | 888.9 ps, 5% OCV | +12.1 ps | 23, 30f0ebb (run 18's figures to the last digit) |
-| hold at FF, tile routed | 0 ps or more | +7.0 ps | 23, 30f0ebb |
+| `clk_core` setup at SS, tile routed | 888.9 ps, 5% OCV | +12.1 ps | 24, 2396db4 (run 18's figures to the last digit) |
+| hold at FF, tile routed | 0 ps or more | +7.0 ps | 24, 2396db4 |
 | tile clock skew, insertion delay | at most 80 ps, at most 250 ps | 58 ps, 227 ps | 18, a0af561 |
-| tile utilization of the L, at placement | 52% within one point | 51.03% of the L's rows at placement (`make checks`); 55.17% at the final layout, reported only | 23, 30f0ebb |
-| tile static IR drop at virus power | 0.4% (tile share) | 0.27% | 23, 30f0ebb |
-| tile power, virus and sustained PRBS31, TT | virus above PRBS31 | 33.7 mW (run 23) and 28.7 mW (`make power-compare`, layout b of run 07) | 23 and 07 |
-| SLVT share, tile | at most 32% | 18.2% (`make checks`) | 23, 30f0ebb |
-| tile DRC and LVS | none beyond a stock block's | 0 router violations, DRC and LVS pass | 23, 30f0ebb |
+| tile utilization of the L, at placement | 52% within one point | 51.03% of the L's rows at placement (`make checks`); 55.17% at the final layout, reported only | 24, 2396db4 |
+| tile static IR drop at virus power | 0.4% (tile share) | 0.27% | 24, 2396db4 |
+| tile power, virus and sustained PRBS31, TT | virus above PRBS31 | 33.7 mW (run 24) and 28.7 mW (`make power-compare`, layout b of run 07) | 24 and 07 |
+| SLVT share, tile | at most 32% | 18.2% (`make checks`) | 24, 2396db4 |
+| tile DRC and LVS | none beyond a stock block's | 0 router violations, DRC and LVS pass (DRC on sampled windows, see below) | 24, 2396db4 |
 | coverage, tile bench | 90% lines and branches | 100% lines, 99.2% branches | 18, a0af561 |
-| coverage, top bench | 90% lines and branches | 99.7% lines, 98.2% branches | 23, 30f0ebb |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 18; 23, 30f0ebb |
-| symbols per credit | 20 | 20 | 23, 30f0ebb |
-| broadcast to SerDes latency | at most 10 cycles | 8 in the top bench; 9 observed from the tiles' pins, 10 from the issue register (`make bcast-probe`) | 23, 30f0ebb |
-| latency spread over tiles | 0 | 0, observed at the tiles' pins (`make bcast-probe`) | 23, 30f0ebb |
+| coverage, top bench | 90% lines and branches | 99.7% lines, 98.2% branches | 24, 2396db4 |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | 18; 24, 2396db4 |
+| symbols per credit | 20 | 20 | 24, 2396db4 |
+| broadcast to SerDes latency | at most 10 cycles | 8 in the top bench; 9 observed from the tiles' pins, 10 from the issue register (`make bcast-probe`) | 24, 2396db4 |
+| latency spread over tiles | 0 | 0, observed at the tiles' pins (`make bcast-probe`) | 24, 2396db4 |
 | `TEMPLATE_WRITE` response time | the Interface document's bound | 22.0 ns against 24.7 ns (`PACE_SKIP` 0), 24.0 ns against 25.6 ns (18) | top bench, a0af561 |
-| top setup at SS, routed | 888.9 ps, 5% OCV | +11.6 ps between registers (`u_template_reader` into `u_bcast_issue`); recovery +41.4 ps on `rst_core_n` | 23, 30f0ebb |
-| top hold at FF, routed | 0 ps or more | +9.4 ps | 23, 30f0ebb |
-| top slew | at most 320 ps | no pin over its limit; the tiles' pins within their 40 ps bound (22.9 ps at worst) | 23, 30f0ebb |
-| skew through the hierarchy | at most 100 ps | 94.1 ps at SS, 70.3 ps at FF (`make checks`) | 23, 30f0ebb |
-| flat timing through the hierarchy | 0 ps or more | setup +11.6 ps at SS (the recovery on `rst_core_n` +14.5 ps), hold +7.0 ps at FF in both modes, shift setup +508.3 ps; run 20's layout missed the recovery by 25.7 ps (`make checks`) | 23, 30f0ebb |
-| tile pins, views against flat timing | the views no kinder than flat timing | worst +30.7 ps through the views and +36.9 ps flat at SS; the views at least 4.1 ps stricter than flat at every pin at SS and 5.5 ps at every input at FF (`make checks`) | 23, 30f0ebb |
-| SLVT share, top | at most 32% | 2.1% (`make checks`) | 23, 30f0ebb |
-| top static IR drop at virus power | 2.0% | passed in sign-off; 1.67% at worst (VDD) | 23, 30f0ebb |
-| drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD) (`make checks`; the table of run 21 is in the Integration document) | 23, 30f0ebb |
-| top floorplan: outline, notches, pins | the specification's floorplan | no miss (`make top-check`) | 23, 30f0ebb |
-| scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 23, 30f0ebb |
-| top DRC and LVS, routed | none beyond a stock block's | 0 router violations, DRC and LVS pass | 23, 30f0ebb |
-| outline, bounding box | tile at most 11,000 um2, top at most 128,500 um2 | 10,862 um2 and 127,564 um2 | 23, 30f0ebb |
+| top setup at SS, routed | 888.9 ps, 5% OCV | +11.6 ps between registers (`u_template_reader` into `u_bcast_issue`); recovery +41.4 ps on `rst_core_n` | 24, 2396db4 |
+| top hold at FF, routed | 0 ps or more | +9.4 ps | 24, 2396db4 |
+| top slew | at most 320 ps | no pin over its limit; the tiles' pins within their 40 ps bound (22.9 ps at worst) | 24, 2396db4 |
+| skew through the hierarchy | at most 100 ps | 94.1 ps at SS, 70.3 ps at FF (`make checks`) | 24, 2396db4 |
+| flat timing through the hierarchy | 0 ps or more | setup +11.6 ps at SS (the recovery on `rst_core_n` +14.5 ps), hold +7.0 ps at FF in both modes, shift setup +508.3 ps; run 20's layout missed the recovery by 25.7 ps (`make checks`) | 24, 2396db4 |
+| tile pins, views against flat timing | the views no kinder than flat timing | worst +30.7 ps through the views and +36.9 ps flat at SS; the views at least 4.1 ps stricter than flat at every pin at SS and 5.5 ps at every input at FF (`make checks`) | 24, 2396db4 |
+| SLVT share, top | at most 32% | 2.1% (`make checks`) | 24, 2396db4 |
+| top static IR drop at virus power | 2.0% | passed in sign-off; 1.67% at worst (VDD) | 24, 2396db4 |
+| drop at each tile placement, 1.25 times virus power | at most 3% | worst 2.37% (u_tile_3, VDD) (`make checks`; the table is `runs/24_placement_ir.rst` and the Integration document) | 24, 2396db4 |
+| top floorplan: outline, notches, pins | the specification's floorplan | no miss (`make top-check`) | 24, 2396db4 |
+| scan shift through every chain | all chains | tile 4 of 4, top 36 of 36, no mismatch | 24, 2396db4 |
+| top DRC and LVS, routed | none beyond a stock block's | 0 router violations, DRC and LVS pass (DRC on sampled windows, see below) | 24, 2396db4 |
+| outline, bounding box | tile at most 11,000 um2, top at most 128,500 um2 | 10,862 um2 and 127,564 um2 | 24, 2396db4 |
 
 Estimates: hold into the SRAMs and every SRAM path of the top rest on the SRAM's typical-only timing
 view (timed at every corner with a 10% derate), and the top's power and drop include 5 mW per SRAM
 from its abstract model.
+
+Not checked in full: sign-off's DRC runs the kit's deck on a random draw of windows, 36 of the
+tile's 121 and 278 of the top's 1,386 in each run, and does not judge the markers of the rules that
+stock blocks break too (12 or 13 rules in the tile, 19 in the top). Besides sign-off's own draw,
+three more draws of the tile (`--seed` 2, 3 and 4) and two of the top (2 and 3) passed on run 23's
+layout, whose DEF and netlist run 24 repeated; the windows that no draw reached were not checked.
+The kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins and extracts no
+device, and it reads the tile inside the top and the SRAMs as their pins only.
+
+## Release 1.0
+
+Release 1.0 is commit 2396db4 (tag `release-1.0`): the RTL frozen at 504a312, the flow and
+constraints of commit 7e1dc05, and the records up to run 23. It was made by run 24
+(`runs/24_release_1_0.rst`), on a clean checkout with an empty `build/` folder and HOME:
+
+    make signoff TOP_CPUS=7-14 TOP_THREADS=8 TILE_CPUS=7-14 CHECK_CPUS=12-14 BCAST_PROBE_CPUS=13-14
+    make handoff
+    make handoff-check
+    signoff run signoff/ppg_tile.toml --release --out build/signoff/ppg_tile.release
+    signoff run signoff/ppg_top.toml --release --out build/signoff/ppg_top.release
+
+Both `--release` runs ended in SIGNOFF PASS, `signoff/pending` is empty, and `make handoff` built
+every view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists with and without fill,
+SPEF, SDC by mode, the per-placement drop and its map, the virus activity and power, MANIFEST),
+which `make handoff-check` read back. The Integration document (`doc/integration.rst`) gives the
+chip's top what it needs, with run 24's figures. The flow repeats to the last digit at the thread
+counts above; other thread counts may give another layout, which needs a sign-off of its own.
+The thin figures and the checks made only in part are listed under What is open: each passes its
+limit, and none is a pending miss.
 
 ## RTL freeze
 
@@ -78,17 +109,13 @@ review finding or a failing test, named in its commit message. CI measures cover
 
 ## What is open
 
-- Release 1.0 is not made. On run 23's build `signoff run --release` passed on the tile (SIGNOFF
-  PASS); on the top it was stopped during its DRC check, every check before it having passed, to
-  leave the cores to the sign-off run of `make signoff`. `make handoff` and `make handoff-check` ran
-  on that build (see the record of run 23). The release needs the top's `--release` run to the end.
-- Skew through the hierarchy is 94.1 ps at SS against 100 ps (run 23; 98.0 ps in run 22). The
+- Skew through the hierarchy is 94.1 ps at SS against 100 ps (runs 23 and 24; 98.0 ps in run 22). The
   tiles stand 19 to 30 ps after the top's registers at SS once routed: detailed routing slows the
   trunk more than its copy, whose nets carry one branch where the trunk's carry two, and the ECO's
   balance counts each delay buffer at 28.7 ps where one in a chain gives about 17 ps. The east hub's
   registers stand about 30 ps after the top's mean at SS, since the route of its root net is longer
   than the west hub's.
-- Setup between registers is +11.6 ps at SS (run 23), from the template reader into the issue
+- Setup between registers is +11.6 ps at SS (runs 23 and 24), from the template reader into the issue
   register. The reset's recovery is +41.4 ps in sign-off but +14.5 ps in flat timing, whose reference
   includes the late tiles.
 - The recovery bound on the resets ignores the capture clock while the launch counts from the mean
@@ -134,6 +161,7 @@ and the OpenROAD flow scripts' ASAP7 platform files at `$FLOW_HOME/platforms/asa
 | `make ir-map` | the per-placement drop as a table and a picture of the top's drop map |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, the per-placement drop and the virus activity in `build/handoff/` |
 | `make handoff-check` | reads the hand-off views back as the chip's top would |
+| `make port-margins` | the worst setup and hold slack of each port group at each corner, timed with sign-off's constraints and extraction of the top, for the Integration document |
 | `make power-compare` | the routed tile's power under the virus and under the sustained PRBS31 workload |
 | `scripts/scan_shift.sh DB [DB ...]` | scan shift simulation through every chain of a level and its macros |
 
