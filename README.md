@@ -103,9 +103,10 @@ limit, and none is a pending miss.
 
 ## RTL freeze
 
-The RTL is frozen at commit 504a312, the last that changed `rtl/`. The misses below are the layout's,
-and none of them calls for an RTL change. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit message. CI measures coverage at both levels.
+The RTL is frozen at commit 504a312, the last that changed `rtl/`. The open items below are the
+layout's and the checks', and none of them calls for an RTL change. From here on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its commit message. CI measures
+coverage at both levels.
 
 ## What is open
 
