@@ -4,6 +4,7 @@ Interface
 This document gives what is seen at the ports and registers of the lane tile (``ppg_tile``) and the top
 (``ppg_top``): port lists, packet and register formats, the lane's symbol stream, cycle timing, resets,
 and the outcome wherever two requests meet on one resource. All timing is in cycles of the clock named.
+Bits outside the fields given are ignored.
 
 Symbol stream of a lane
 -----------------------
@@ -148,6 +149,10 @@ port                dir   width  function
 ``scan_out``        out   4      scan chain outputs
 =================== ===== ====== ===========================================================
 
+The tile registers ``rst_core_n`` once. A ``bcast_data`` slot is taken when ``rst_core_n`` is high in its
+cycle, and the lane, its registers and ``serdes_data`` are cleared one cycle after the first edge that
+samples ``rst_core_n`` low.
+
 Broadcast tag
 ~~~~~~~~~~~~~
 
@@ -164,10 +169,11 @@ bit   name         meaning
 200   parity       odd parity: bits 207:200 have an odd number of ones
 ===== ============ ==============================================================
 
-A tag with wrong parity is ignored as a whole and sets ``parity_error``. A start bit on a configuration
-packet starts the lane and the packet is applied as well. A tag of all zeros except the
+A tag with wrong parity is ignored as a whole and sets ``parity_error``. A tag of all zeros except the
 parity bit is an idle slot. A configuration packet for another tile is ignored, and the tile ID bits of a
-packet for all tiles are not read.
+packet for all tiles are not read. The start bit acts on every tile, whatever tile the packet is for. On a
+configuration packet for the tile, the start bit starts the lane and the packet is applied as well. With
+``LANE_STOP`` the lane ends stopped.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -191,9 +197,12 @@ address     register         data                                               
 =========== ================ ================================================================ ===========
 
 Any other address, or source value 3, sets ``config_error`` and changes nothing. Reset values are zero
-(PRBS31, seed 0, markers off, interval 0, marker template zero). A marker symbol is read in the step that
-inserts it, so a ``MARKER_DATA`` write during streaming shows from the next symbol that is read after it.
-The top sends ``MARKER_CTRL`` only to all tiles at once, since its pacer models one schedule.
+(PRBS31, seed 0, markers off, interval 0, marker template zero). When a packet that writes ``LANE_MODE``,
+``LANE_SEED`` or ``MARKER_CTRL`` carries the start bit, the start loads the value held before the packet,
+and the packet's value waits for the next start. ``ERROR_INSERT`` differs here (see `Error insertion`_). A
+marker symbol is read in the step that inserts it, so a ``MARKER_DATA`` write during streaming shows from
+the next symbol that is read after it. The top sends ``MARKER_CTRL`` only to all tiles at once, since its
+pacer models one schedule.
 
 Error insertion
 ~~~~~~~~~~~~~~~
@@ -218,9 +227,9 @@ bits        field      value
 ``[32]``    encoder    0 codeword A, 1 codeword B
 =========== ========== ==========================================================================
 
-Other data bits are ignored. A write with ``N`` of 0 disarms, whatever the other fields hold. A write with
-``N`` from 1 and ``P`` above 543 or ``K`` outside 1 to 16 sets ``config_error`` and changes nothing.
-Symbols past 543 are left alone, so a span that reaches the end of a codeword is cut there.
+A write with ``N`` of 0 disarms, whatever the other fields hold. A write with ``N`` from 1 and ``P`` above
+543 or ``K`` outside 1 to 16 sets ``config_error`` and changes nothing. Symbols past 543 are left alone,
+so a span that reaches the end of a codeword is cut there.
 
 Stream symbol ``s`` of a pair (0 to 1,087) is symbol ``floor(s / 2)`` of codeword A when ``s`` is even and
 of codeword B when it is odd. Codeword symbols ``P`` to ``P+K-1`` are therefore every second stream symbol
@@ -292,8 +301,10 @@ bit     name             meaning
 ======= ================ ========================================================
 
 Sticky flags are cleared by reset, by a start and by ``FLAG_CLEAR``. A flag event in the cycle of a
-``FLAG_CLEAR`` sets the flag. After ``LANE_STOP`` bits 7:5 keep the settings of the last start.
-``tile_status`` is registered. In PRBS mode the buffer still stores words, but nothing is read or flagged.
+``FLAG_CLEAR`` sets the flag. A start clears the flags after the packet that carries it is applied, so
+that packet's ``config_error`` is not kept. After ``LANE_STOP`` bits 7:5 keep the settings of the last
+start. ``tile_status`` is registered. In PRBS mode the buffer still stores words, but nothing is read or
+flagged.
 
 Top ports
 ---------
@@ -377,12 +388,15 @@ Top status
 ===== ================== ======================================================
 bit   name               meaning
 ===== ================== ======================================================
-0     running            lanes started and not stopped
-1     request_error      sticky: a request answered with a code other than OK
+0     running            set by ``START``, cleared by ``STOP`` and by a core
+                         reset, and left as it is by a ``TILE_WRITE`` of
+                         ``LANE_STOP``
+1     request_error      sticky: a request answered with an error code
 7:2                      zero
 ===== ================== ======================================================
 
-``request_error`` is cleared by a reset of either domain and by a ``STATUS_READ`` (after it is reported).
+``RESET_CUT`` answers do not set ``request_error``. It is cleared by a reset of either domain and by a
+``STATUS_READ`` (after it is reported).
 
 Template
 --------
@@ -416,21 +430,22 @@ steps that take none are ``P1``, ``P2``, ``IDLE``, an ``E0`` that the payload re
 and ``S1`` of a marker pair. A larger ``MARKER_SYMBOLS`` adds steps without a word, and ``m`` must then
 be derived again.
 
-============================================================== ============= ============
-part                                                           ``clk_core``  ``clk_host``
-============================================================== ============= ============
-last word across the receive FIFO into its output register     3
-word taken by the decoder, request executed                    2
-write waits for a free SRAM cycle                              at most 4
-old copies issued (four words in ten steps), stale flag clears at most m + 1
-response written into the response FIFO                        1
-response across the response FIFO onto the port                              3
-total                                                          11 + m        3
-============================================================== ============= ============
+============================================================================ ============= ============
+part                                                                         ``clk_core``  ``clk_host``
+============================================================================ ============= ============
+last word across the receive FIFO into its output register                   3
+word taken by the decoder, request executed                                  2
+write waits for a free SRAM cycle                                            at most 4
+line written, old copies issued (four words in ten steps), stale flag clears at most m + 1
+response written into the response FIFO                                      1
+response across the response FIFO onto the port                                            3
+total                                                                        11 + m        3
+============================================================================ ============= ============
 
 The bound is 24.7 ns with a credit in every cycle (``m`` = 10), 25.6 ns at ``PACE_SKIP`` 18 (``m`` = 11)
 and 33.6 ns at ``PACE_SKIP`` 2 (``m`` = 20). A write to a line that is not in the reader, or written while
-the lanes are stopped, does not wait for copies.
+the lanes are stopped, does not wait for copies and is answered within 3 ``clk_host`` cycles plus 12
+``clk_core`` cycles (16.7 ns).
 
 Pacer
 -----
@@ -462,7 +477,7 @@ case                                        outcome
 =========================================== ==================================================================
 ``START`` while running                     restarts every lane: a new start tag, the template from line 0,
                                             seeds and settings loaded afresh
-``STOP`` while stopped                      answered ``OK``, no effect: no ``LANE_STOP`` packet is sent,
+``STOP`` while ``running`` is clear         answered ``OK``, no effect: no ``LANE_STOP`` packet is sent,
                                             so error insertion (release 1.1) stays armed
 configuration during streaming              ``LANE_MODE``, ``LANE_SEED``, ``MARKER_CTRL`` and the global
                                             registers take effect at the next start; ``MARKER_DATA`` at once
@@ -497,16 +512,18 @@ third if the first synchronizer stage resolves late), and the pointers are clear
 
 After a reset of ``clk_core`` alone, the host side still knows whether a request or response was open and
 how many requests are unanswered. An open request is discarded through its last word (the words are
-accepted and dropped), and the next word is taken as a header. An open response is closed by one word
-with ``host_out_last`` set, opcode 0xFF and code ``RESET_CUT``. Every other request whose last word was
+accepted and dropped), and the next word is taken as a header. An open response is closed by one word with
+``host_out_last`` set, opcode 0xFF and code ``RESET_CUT``. Every other request whose last word was
 accepted before the reset, or that was cut and discarded, and that has no complete response yet, is
-answered by one such word, in request order and ahead of any response to a later request. The word for a
-discarded request follows once its last word is accepted. So every request still gets exactly one
-response. At most 15 requests can be unanswered in normal operation (receive FIFO and register, command
-decoder, response FIFO and register). ``host_in_ready`` stays low while 16 are unanswered, which can only
-happen when core resets repeat while ``host_out_ready`` is held low. After a reset of ``clk_host`` the host port starts afresh at a packet boundary. A core
-reset stops all lanes. The tiles receive their reset from the top through the same number of registers,
-so they leave reset in the same cycle.
+answered by one such word, in request order and ahead of any response to a later request. Words accepted
+before ``host_in_ready`` falls count as accepted before the reset. The word for a discarded request
+follows once its last word is accepted. So every request still gets exactly one response. A
+``TEMPLATE_WRITE`` answered ``RESET_CUT`` leaves its line either as it was or fully written. At most 15
+requests can be unanswered in normal operation (receive FIFO and register, command decoder, response FIFO
+and register). ``host_in_ready`` stays low while 16 are unanswered, which can only happen when core resets
+repeat while ``host_out_ready`` is held low. After a reset of ``clk_host`` the host port starts afresh at
+a packet boundary. A core reset stops all lanes. The tiles receive their reset from the top through the
+same number of registers, so they leave reset in the same cycle.
 
 Each reset must be asserted for at least 16 ns with both clocks running. The longest chain is the host
 side's pointer clear on the fifth ``clk_host`` edge after assertion (10 ns), and the core side's clear on
