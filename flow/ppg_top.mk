@@ -1,6 +1,9 @@
 TOP_OUT ?= build/ppg_top
-TOP_THREADS ?= 4
-TOP_CPUS ?= 8-11
+
+# The layout repeats only at the thread counts that it was built with, so they are set here
+# rather than defaulted. The cores may be any.
+TOP_THREADS = 8
+TOP_CPUS ?= 7-14
 
 # tile views
 # The tile stands in the top as a black box. Its abstract LEF and its timing views, one
@@ -61,8 +64,8 @@ TOP_TRUNK_DELAY ?= BUFx2_ASAP7_75t_L
 TOP_TRUNK_TOLERANCE ?= 12
 TOP_HUB_LEAF_BUFFER ?= BUFx8_ASAP7_75t_L
 
-# routing and fill; detailed routing may take more cores when the machine is free
-TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+# routing and fill
+TOP_ROUTE_THREADS = $(TOP_THREADS)
 TOP_ROUTE_CPUS ?= $(TOP_CPUS)
 TOP_FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 

@@ -181,10 +181,12 @@ set pin_depth [um 0.5]
 # lane ports
 # A port wired to a single tile pin stands at that pin's x on the top's own edge, on the tile
 # pin's layer: serdes data under its tile on the south edge, and the tile's scan chains over it
-# on the north edge. The credit pin sits on the slot's ceiling, which is the tile's own edge and
-# obstructed up to M6, so it is on M7, across the ceiling's east corner, where the channel
-# leads down to its buffer. It reaches 0.5 um into the channel: its via down to M6 must stand
-# clear of the tile's edge, where the tile's own credit pin is met on M6.
+# on the north edge. The credit port stands on the slot's east wall, on the M6 track nearest
+# 1 um under the ceiling, and reaches 0.5 um into the channel. A pin on the ceiling cannot be
+# met from both sides: the tile takes M1 to M6 above it, the top routes no higher than M7, whose
+# tracks run north, and the kit's shapes must be rectangles, so a wire must run on in line with
+# its pin. On the wall the TX control block's wire runs east on the pin's track, and the top's
+# continues east in the channel to the port's buffer.
 set placed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -201,8 +203,14 @@ foreach bterm [$block getBTerms] {
   } elseif {[$box yMax] == [$tile_box yMax]} {
     place_port $bterm [$layer getName] $pin_x [expr {$die_height - $pin_depth}] $die_height
   } else {
-    place_port $bterm M7 [on_track [expr {[$tile_box xMax] + [um 0.2]}] M7] $ceiling [expr {$ceiling + $pin_depth}] \
-      [um 0.56]
+    set m6 [$tech findLayer M6]
+    set grid [$block findTrackGrid $m6]
+    lassign [$grid getGridPatternY 0] origin count pitch
+    set track [expr {$origin + (($ceiling - [um 1.0] - $origin) / $pitch) * $pitch}]
+    set half [expr {[$m6 getWidth] / 2}]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $m6 [$tile_box xMax] [expr {$track - $half}] [expr {[$tile_box xMax] + $pin_depth}] [expr {$track + $half}]
+    $pin setPlacementStatus FIRM
   }
   lappend placed [$bterm getName]
 }

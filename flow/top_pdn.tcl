@@ -73,17 +73,15 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 # credit pins
-# Each credit port sits on M7 across the east corner of its tile's slot, where its via down to
-# M6 meets the tile's credit pin from the channel. The M7 straps are kept clear of it while
-# the grid is built.
+# Each credit port lies on M6 on its slot's east wall, reaching into the channel, and the M6
+# straps are kept 1 um clear of it while the grid is built.
 set keepouts {}
-set m7 [$tech findLayer M7]
 foreach bterm [$block getBTerms] {
   if {![string match serdes_credit_* [$bterm getName]]} continue
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      lappend keepouts [odb::dbObstruction_create $block $m7 [expr {[$box xMin] - [um 0.6]}] \
-        [expr {[$box yMin] - [um 0.2]}] [expr {[$box xMax] + [um 0.6]}] [expr {[$box yMax] + [um 1.0]}]]
+      lappend keepouts [odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [expr {[$box yMin] - [um 1.0]}] \
+        [expr {[$box xMax] + [um 1.0]}] [expr {[$box yMax] + [um 1.0]}]]
     }
   }
 }

@@ -143,8 +143,8 @@ foreach blockage $blockages {
 
 # port buffers next to their pins
 # Each buffer goes beside its own pin: the serdes data buffers into the band under their
-# tile, the credit buffers into the channel at the east end of their slot's ceiling, and the
-# rest under the north edge. Legalization then spreads them over the nearest free sites.
+# tile, the credit buffers into the channel east of their slot, and the rest under the north
+# edge. Legalization then spreads them over the nearest free sites.
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

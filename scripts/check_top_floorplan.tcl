@@ -435,6 +435,20 @@ proc bit {name} {
 set centre_groups {host_in_valid host_in_last host_in_data host_in_ready rst_host_n clk_host clk_core rst_core_n
                    scan_en test_mode host_out_ready host_out_valid host_out_last host_out_data}
 set control_groups {rst_host_n clk_host clk_core rst_core_n scan_en test_mode}
+# a pin on the notch's east wall, one M6 track high, that a wire running east on its track
+# inside the notch meets in line and with the spacing from the ceiling that an abstract's
+# obstruction, read as wide metal, asks for
+proc landing {box east ceiling} {
+  set layer [$::tech findLayer M6]
+  set half [expr {[$layer getWidth] / 2}]
+  set wide [expr {10 * [$::block getDbUnitsPerMicron]}]
+  set spacing [expr {max([$layer getSpacing], [$layer findV55Spacing $wide $wide])}]
+  set grid [$::block findTrackGrid $layer]
+  lassign [$grid getGridPatternY 0] origin count pitch
+  set track [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {[$box xMin] == $east && [$box dy] == [$layer getWidth] && ($track - $origin) % $pitch == 0
+        && $track + $half + $spacing <= $ceiling}
+}
 set pins_in_notch {}
 set unplanned {}
 set high_pins {}
@@ -509,7 +523,7 @@ foreach port [$block getBTerms] {
     lset data_count $lane [expr {[lindex $data_count $lane] + 1}]
   } elseif {[regexp {^serdes_credit_([0-7])$} $name -> lane]} {
     lassign [lindex $notches $lane] west - east ceiling_y
-    if {$layer ne "M7" || [$box yMin] != $ceiling_y || [$box xMin] <= $west || [$box xMin] >= $east || [$box xMax] <= $east} {
+    if {$layer ne "M6" || ![landing $box $east $ceiling_y]} {
       lappend credit_miss $name
     }
     lappend credit_seen $lane
@@ -534,7 +548,7 @@ verdict [expr {![llength $data_miss] && $data_count eq [lrepeat 8 200]}] \
 for {set i 0} {$i < 8} {incr i} {
   lassign [lindex $notches $i] west - east ceiling_y
   verdict [expr {$i in $credit_seen && "serdes_credit_$i" ni $credit_miss}] \
-    "pins: serdes_credit_$i on M7 on notch $i's ceiling at [microns $ceiling_y] um, across its east end at [microns $east] um"
+    "pins: serdes_credit_$i on M6 on notch $i's east wall at [microns $east] um, on a track that a wire inside the notch meets in line, clear of the ceiling"
 }
 
 puts "top floorplan check: $failures misses"
