@@ -93,7 +93,12 @@ power-compare-eco: build/ppg_tile_eco/6_final.gds eco-source
 	  --insert $(ECO_POWER_OUT)_virus_insert/report.json
 
 # changed registers' cones, new flops on the chains, dead gates swept
-$(ECO_TILE)/2_patch.odb: $(ECO_TILE)/1_synth.v $(ECO_TILE_START) $(call stamp,flow/eco_patch.tcl) $(ECO_TILE_COMMON)
+# Stages 2_patch, 5_repair, 7_hold and 8_final each write the record of the start cells that
+# they removed, resized or moved beside their database.
+ECO_TILE_RECORDS = $(foreach stage,2_patch 5_repair 7_hold 8_final,$(ECO_TILE)/records/$(stage).cells)
+
+$(ECO_TILE)/2_patch.odb $(ECO_TILE)/records/2_patch.cells &: $(ECO_TILE)/1_synth.v $(ECO_TILE_START) \
+  $(call stamp,flow/eco_patch.tcl flow/eco_common.tcl) $(ECO_TILE_COMMON)
 	$(call eco_tile_stage,2_patch,flow/eco_patch.tcl)
 
 # clock: new gates tapped a gate ahead of the leaves
@@ -105,7 +110,7 @@ $(ECO_TILE)/4_place.odb: $(ECO_TILE)/3_clock.odb $(call stamp,flow/eco_place.tcl
 	$(call eco_tile_stage,4_place,flow/eco_place.tcl)
 
 # repair of slew, capacitance, setup and hold at SS and FF, with the flow's margins
-$(ECO_TILE)/5_repair.odb: $(ECO_TILE)/4_place.odb $(call stamp,flow/eco_repair.tcl flow/eco_common.tcl) $(ECO_TILE_COMMON)
+$(ECO_TILE)/5_repair.odb $(ECO_TILE)/records/5_repair.cells &: $(ECO_TILE)/4_place.odb $(call stamp,flow/eco_repair.tcl flow/eco_common.tcl) $(ECO_TILE_COMMON)
 	$(call eco_tile_stage,5_repair,flow/eco_repair.tcl)
 
 # wires of the changed nets destroyed and routed again, clock wires held
@@ -117,12 +122,13 @@ $(ECO_TILE)/%.spef: $(ECO_TILE)/%.odb $(call stamp,flow/eco_extract.tcl) $(ECO_T
 	$(call eco_tile_stage,$*_extract,flow/eco_extract.tcl,STAGE=$*)
 
 # hold and antennas on the extracted parasitics, routed again
-$(ECO_TILE)/7_hold.odb: $(ECO_TILE)/6_route.odb $(ECO_TILE)/6_route.spef $(call stamp,flow/eco_hold.tcl flow/eco_common.tcl) $(ECO_TILE_COMMON)
+$(ECO_TILE)/7_hold.odb $(ECO_TILE)/records/7_hold.cells &: $(ECO_TILE)/6_route.odb $(ECO_TILE)/6_route.spef \
+  $(call stamp,flow/eco_hold.tcl flow/eco_common.tcl) $(ECO_TILE_COMMON)
 	$(call eco_tile_stage,7_hold,flow/eco_hold.tcl)
 
 # threshold voltage swaps for setup, fill and the final views
-$(ECO_TILE)/6_final.odb $(ECO_TILE)/6_final.def $(ECO_TILE)/6_final.v $(ECO_TILE)/6_final.spef &: \
-  $(ECO_TILE)/7_hold.odb $(ECO_TILE)/7_hold.spef $(call stamp,flow/eco_final.tcl) $(ECO_TILE_COMMON)
+$(ECO_TILE)/6_final.odb $(ECO_TILE)/6_final.def $(ECO_TILE)/6_final.v $(ECO_TILE)/6_final.spef $(ECO_TILE)/records/8_final.cells &: \
+  $(ECO_TILE)/7_hold.odb $(ECO_TILE)/7_hold.spef $(call stamp,flow/eco_final.tcl flow/eco_common.tcl) $(ECO_TILE_COMMON)
 	$(call eco_tile_stage,8_final,flow/eco_final.tcl)
 
 # stream
@@ -169,7 +175,30 @@ early-top-eco: build/ppg_top_early/1_synth.v eco-source
 	signoff run signoff/ppg_top_eco.toml --early build/ppg_top_early/1_synth.v --out build/signoff/ppg_top_eco.early
 
 # the start's cells that the ECO removed or moved, for the [frozen] check of its configuration
-.PHONY: eco-frozen
+# Every difference between the start's and the final DEF must be explained by the stages'
+# records, or nothing is written.
+.PHONY: eco-frozen eco-frozen-fails
 
-eco-frozen: $(ECO_TILE)/6_final.def scripts/eco_frozen.py
-	$(PYTHON) scripts/eco_frozen.py $(TILE_BUILD)/6_final.def $(ECO_TILE)/6_final.def signoff/ppg_tile_eco.frozen.toml
+ECO_FROZEN = $(PYTHON) scripts/eco_frozen.py --records $(ECO_TILE_RECORDS) --lef $(TILE_LEFS) --
+
+eco-frozen: $(ECO_TILE)/6_final.def $(ECO_TILE_RECORDS) scripts/eco_frozen.py
+	$(ECO_FROZEN) $(TILE_BUILD)/6_final.def $(ECO_TILE)/6_final.def signoff/ppg_tile_eco.frozen.toml
+
+# The check must fail, naming the cell and leaving its output as it was, on a copy of the final
+# DEF in which tests/cases/eco_frozen_moved.py moved one start cell that the ECO left alone by a
+# site. It needs the ECO's layout, so it stays out of CI.
+ECO_FROZEN_CASE = $(ECO_TILE)/frozen_case
+
+eco-frozen-fails: $(ECO_TILE)/6_final.def $(ECO_TILE_RECORDS) scripts/eco_frozen.py tests/cases/eco_frozen_moved.py
+	@mkdir -p $(ECO_FROZEN_CASE)
+	@cp signoff/ppg_tile_eco.frozen.toml $(ECO_FROZEN_CASE)/frozen.toml
+	@cell=$$($(PYTHON) tests/cases/eco_frozen_moved.py $(TILE_BUILD)/6_final.def $(ECO_TILE)/6_final.def \
+	  $(ECO_FROZEN_CASE)/6_final.def) || exit 1; \
+	  echo "eco-frozen-fails: $$cell moved by one site in $(ECO_FROZEN_CASE)/6_final.def"; \
+	  $(ECO_FROZEN) $(TILE_BUILD)/6_final.def $(ECO_FROZEN_CASE)/6_final.def $(ECO_FROZEN_CASE)/frozen.toml \
+	    > $(ECO_FROZEN_CASE)/moved.txt 2>&1; status=$$?; \
+	  cat $(ECO_FROZEN_CASE)/moved.txt; \
+	  [ $$status -eq 1 ] || { echo "eco-frozen-fails: the check exited with $$status, not 1"; exit 1; }; \
+	  grep -q -F -- "$$cell " $(ECO_FROZEN_CASE)/moved.txt || { echo "eco-frozen-fails: the check did not name $$cell"; exit 1; }; \
+	  cmp -s signoff/ppg_tile_eco.frozen.toml $(ECO_FROZEN_CASE)/frozen.toml || { echo "eco-frozen-fails: the output was written"; exit 1; }
+	@echo "eco-frozen-fails: the check fails on a start cell moved by hand"

@@ -87,3 +87,57 @@ proc legalize {start} {
   check_placement -verbose
   return [llength $moving]
 }
+
+# records of the start's cells
+# A stage that can remove, resize or move start cells compares them before and after each of
+# its steps, and writes one line for each change to records/STAGE.cells. make eco-frozen holds
+# the final DEF to these lines and fails on a change that no step recorded.
+set record {}
+
+proc start_states {start} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+      dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
+proc width_um {master} {
+  format %.3f [expr {double([[[ord::get_db] findMaster $master] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc record_step {start before step {action moved}} {
+  set after [start_states $start]
+  dict for {name state} $before {
+    lassign $state master x y orient
+    if {![dict exists $after $name]} {
+      lappend ::record "$name removed master=$master by=$step"
+      continue
+    }
+    lassign [dict get $after $name] new_master new_x new_y new_orient
+    if {$new_master ne $master} {
+      lappend ::record "$name resized from=$master to=$new_master by=$step"
+    }
+    if {[list $x $y $orient] ne [list $new_x $new_y $new_orient]} {
+      lappend ::record "$name $action from=$x,$y,$orient to=$new_x,$new_y,$new_orient master=$new_master\
+        width=[width_um $new_master] start_width=[width_um [lindex [dict get $start $name] 0]] by=$step"
+    }
+  }
+  return $after
+}
+
+proc write_record {stage} {
+  file mkdir $::out/records
+  set file [open $::out/records/$stage.cells w]
+  foreach line $::record {
+    puts $file $line
+  }
+  close $file
+  set counts {}
+  foreach line $::record {
+    dict incr counts [lindex $line 1]
+  }
+  utl::report "record of $stage: [expr {[dict size $counts] ? $counts : {no start cell changed}}]"
+}

@@ -1,6 +1,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 load_stage $out/7_hold.odb
 foreach corner $corners {
   read_spef -corner $corner $out/7_hold.spef
@@ -20,6 +21,8 @@ proc faster_variant {master} {
   return ""
 }
 
+set start [start_cells $::env(START)/6_final.odb]
+set states [start_states $start]
 set swapped 0
 for {set round 0} {$round < 10} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
@@ -53,15 +56,18 @@ for {set round 0} {$round < 10} {incr round} {
     $round [llength $ends] $::env(TILE_ECO_MARGIN) [llength $cells] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 utl::report "threshold voltage swaps: $swapped"
+set states [record_step $start $states threshold_voltage]
 
 # fill
 filler_placement $::env(TILE_FILL_CELLS)
+record_step $start $states filler_placement
 check_placement -verbose
 global_connect
 check_supplies
 
 # final views
 # They are written before extraction, which drops the router's patches from the database.
+write_record 8_final
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [list {*}$::env(TILE_FILL_CELLS) TAPCELL_ASAP7_75t_R] $out/6_final.v

@@ -35,9 +35,12 @@ foreach net [$block getNets] {
 # stage: repair_timing -setup crashed here in rebuffering (grt::getPinGridPositions), with and
 # without -skip_buffering.
 set_dont_use {SDFH* ICG*}
+set cells [start_states $start]
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
+set cells [record_step $start $cells repair_timing_hold]
 
 legalize $start
+set cells [record_step $start $cells legalize legalized]
 
 # guides for the routes to come
 # Repair runs without the global router's incremental mode, in which rebuffering stopped on
@@ -78,6 +81,7 @@ foreach net $changed {
 }
 utl::report "hold: [llength $changed] nets changed, wires of $destroyed destroyed"
 if {![llength $changed]} {
+  write_record 7_hold
   write_stage 7_hold
   set report [open $out/reports/7_hold.txt w]
   puts $report "nets_changed 0"
@@ -124,6 +128,7 @@ check_antennas -report_file $out/reports/7_hold.antenna.rpt
 set antenna_log [utl::teeStringEnd]
 if {[regexp {Found (\d+) net violations} $antenna_log -> antennas] && $antennas > 0} {
   repair_antennas -iterations 5
+  set cells [record_step $start $cells repair_antennas]
   check_placement -verbose
   set violations [route 7_antenna]
   check_antennas -report_file $out/reports/7_antenna.antenna.rpt
@@ -131,6 +136,7 @@ if {[regexp {Found (\d+) net violations} $antenna_log -> antennas] && $antennas 
 
 global_connect
 check_supplies
+write_record 7_hold
 write_stage 7_hold
 
 set report [open $out/reports/7_hold.txt w]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 load_stage $::env(START)/6_final.odb
 
 set block [ord::get_db_block]
@@ -276,10 +277,52 @@ proc unloaded {inst} {
   expr {$outputs > 0}
 }
 set dead_at_start {}
+set start_names {}
 foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
   if {[unloaded $inst]} {
     dict set dead_at_start [$inst getName] 1
   }
+}
+
+# old cones
+# Each logic cell of the start is marked with the first changed or removed register, or
+# changed output, whose fan-in it lies in, so that the record of a swept cell names that cone.
+set cone_of {}
+proc mark_cone {owner nets} {
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[dict exists $::cone_of [$inst getName]] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    dict set ::cone_of [$inst getName] $owner
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+foreach base [concat $changed $removed] {
+  if {$base in $added} continue
+  set inst [db_register $base]
+  if {$inst eq "NULL"} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  mark_cone $base $nets
+}
+foreach port $changed_outputs {
+  set bterm [$block findBTerm [string map {[ \\[ ] \\]} $port]]
+  if {$bterm eq "NULL" || [[$bterm getNet] getFirstOutput] eq "NULL"} continue
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  mark_cone $port [list [[$buffer findITerm A] getNet]]
 }
 
 # new registers and clock gates
@@ -502,6 +545,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 foreach base $removed {
   set inst [db_register $base]
   if {$inst eq "NULL"} continue
+  lappend record "[$inst getName] removed master=[[$inst getMaster] getName] by=patch register=$base"
   foreach sink [scan_sinks [[$inst findITerm QN] getNet]] {
     $sink connect [[$inst findITerm SI] getNet]
   }
@@ -514,7 +558,7 @@ foreach base $removed {
 # sweep
 # Cells whose outputs nobody reads any more go, back through their cones, and nets left
 # without pins with them. Cells that were already unloaded at the start stay.
-proc sweep {} {
+proc sweep {after} {
   set swept 0
   while {1} {
     set dead {}
@@ -528,6 +572,11 @@ proc sweep {} {
     }
     if {![llength $dead]} break
     foreach inst $dead {
+      set name [$inst getName]
+      if {[dict exists $::start_names $name]} {
+        set cone [expr {[dict exists $::cone_of $name] ? [dict get $::cone_of $name] : "none"}]
+        lappend ::record "$name swept master=[[$inst getMaster] getName] loads=0 after=$after cone=$cone"
+      }
       set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
       set ::new_cells [lsearch -all -inline -not $::new_cells $inst]
       odb::dbInst_destroy $inst
@@ -541,7 +590,7 @@ proc sweep {} {
   }
   return $swept
 }
-set swept [sweep]
+set swept [sweep rewiring]
 
 # places of the new cells
 # Each new cell starts at the centre of the placed cells it shares a net with, over a few
@@ -658,7 +707,7 @@ dict for {slot entries} $slots {
   }
   [$next findITerm SI] connect $net
 }
-incr swept [sweep]
+incr swept [sweep restitch]
 
 # report
 set report [open $out/reports/2_patch.txt w]
@@ -680,4 +729,5 @@ foreach inst $new_cells {
 
 global_connect
 check_supplies 0
+write_record 2_patch
 write_stage 2_patch

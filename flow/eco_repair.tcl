@@ -27,12 +27,18 @@ report_stage 5_repair.before
 # repair at SS and FF
 # Flops and clock gates get no other size, so that no clock pin moves.
 set_dont_use {SDFH* ICG*}
+set cells [start_states $start]
 repair_design -slew_margin $::env(TILE_SLEW_MARGIN) -cap_margin $::env(TILE_SLEW_MARGIN)
+set cells [record_step $start $cells repair_design]
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -repair_tns 100
+set cells [record_step $start $cells repair_timing_setup]
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
+set cells [record_step $start $cells repair_timing_hold]
 
 # legal places
 legalize $start
+record_step $start $cells legalize legalized
+write_record 5_repair
 
 global_connect
 check_supplies
