@@ -56,8 +56,7 @@ global_route -start_incremental
 # insertion delay, earliest to latest. The knobs are delay buffers ahead of the register root
 # (the top's registers and memories later), ahead of the trunk's root (all tiles later), and
 # ahead of each pair buffer (that pair later). Their number is chosen to give the least skew
-# through the hierarchy at the worse corner, then the fewest buffers; each buffer's delay is
-# that of the delay buffers that the tree's balance already put in, measured here.
+# through the hierarchy at the worse corner, then the fewest buffers.
 proc arrival {pin corner} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk_core $corner]
@@ -79,18 +78,6 @@ foreach tile $tiles {
   }
   dict lappend pairs [[$driver getInst] getName] $tile
 }
-set step {}
-foreach corner $corners {
-  set delays {}
-  foreach inst [$block getInsts] {
-    if {![string match clock_delay_* [$inst getName]]} continue
-    lappend delays [expr {[arrival [$inst getName]/Y $corner] - [arrival [$inst getName]/A $corner]}]
-  }
-  if {![llength $delays]} {
-    utl::error FLW 96 "no delay buffer of the tree's balance is found to measure a step by"
-  }
-  dict set step $corner [expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}]
-}
 set figures {}
 foreach corner $corners {
   set times [lmap times [dict values $top_pins] { sta::time_sta_ui [dict get $times $corner] }]
@@ -99,6 +86,64 @@ foreach corner $corners {
     top_mean [sta::time_sta_ui [dict get $top_means $corner]] mean $tile_mean earliest $tile_earliest latest $tile_latest \
     tiles [dict create {*}[concat {*}[lmap tile $tiles { list $tile [arrival $tile/clk_core $corner] }]]]]
 }
+set eco_delays 0
+proc delay_ahead {pin count} {
+  lassign [split $pin /] name term
+  set inst [$::block findInst $name]
+  set location [lmap value [$inst getLocation] { expr {$value / double($::dbu)} }]
+  for {set i 0} {$i < $count} {incr i} {
+    set iterm [$inst findITerm $term]
+    set net [$iterm getNet]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    insert_buffer -buffer_cell $::env(TOP_TRUNK_DELAY) -net [$net getName] -load_pins [get_pins $pin] \
+      -location $location -buffer_name eco_clock_delay_$::eco_delays -net_name eco_clock_lead_$::eco_delays
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+    incr ::eco_delays
+  }
+}
+# the step of one delay buffer
+# A trial buffer is put ahead of the register root, its net estimated, and the root's arrival
+# measured against the extracted one, then the trial is undone. The tree's own delay buffers
+# drive root buffers, and counted at their own delay they overstated an inserted one by about
+# 9 ps at SS: two buffers expected to leave 83.3 ps of skew through the hierarchy left 101.7 ps
+# (run 29's first layout).
+set step {}
+set trial_pin clock_register_root/A
+set trial_root [$block findInst clock_register_root]
+set trial_net [[$trial_root findITerm A] getNet]
+set trial_touch [list [$trial_root isDoNotTouch] [$trial_net isDoNotTouch]]
+set trial_before [dict create {*}[concat {*}[lmap corner $corners { list $corner [arrival $trial_pin $corner] }]]]
+odb::dbDatabase_beginEco $block
+delay_ahead $trial_pin 1
+set trial_lead [[$trial_root findITerm A] getNet]
+set trial_buffer [[$trial_lead getFirstOutput] getInst]
+foreach net [list $trial_net $trial_lead] {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+sta::find_timing_cmd 0
+foreach corner $corners {
+  dict set step $corner [expr {[arrival $trial_pin $corner] - [dict get $trial_before $corner]}]
+}
+foreach object [list $trial_root $trial_net $trial_buffer $trial_lead] {
+  $object setDoNotTouch 0
+}
+odb::dbDatabase_undoEco $block
+$trial_root setDoNotTouch [lindex $trial_touch 0]
+$trial_net setDoNotTouch [lindex $trial_touch 1]
+set eco_delays 0
+sta::find_timing_cmd 0
+if {[[$trial_root findITerm A] getNet] ne $trial_net || [$block findInst [$trial_buffer getName]] ne "NULL"} {
+  utl::error FLW 96 "the trial delay buffer ahead of the register root was not undone"
+}
+foreach corner $corners {
+  if {[dict get $step $corner] <= 0.0} {
+    utl::error FLW 99 [format "the trial delay buffer gave a step of %.1f ps at %s" [dict get $step $corner] $corner]
+  }
+}
+
 # The skew through the hierarchy at the worse corner, and the earliest tile's offset from the
 # mean of the top's registers at SS, for a choice of delay buffers.
 proc skew {lead pair_delays} {
@@ -185,24 +230,6 @@ utl::report [format "clock balance: %d delay buffers ahead of the %s root, pair 
   [expr {abs($lead)}] [expr {$lead >= 0 ? "register" : "trunk"}] \
   [join [lmap pair [dict keys $pairs] count $pair_delays { format "%s %d" $pair $count }] {, }] $balanced_skew $balanced_offset]
 
-set eco_delays 0
-proc delay_ahead {pin count} {
-  lassign [split $pin /] name term
-  set inst [$::block findInst $name]
-  set location [lmap value [$inst getLocation] { expr {$value / double($::dbu)} }]
-  for {set i 0} {$i < $count} {incr i} {
-    set iterm [$inst findITerm $term]
-    set net [$iterm getNet]
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    insert_buffer -buffer_cell $::env(TOP_TRUNK_DELAY) -net [$net getName] -load_pins [get_pins $pin] \
-      -location $location -buffer_name eco_clock_delay_$::eco_delays -net_name eco_clock_lead_$::eco_delays
-    $net setDoNotTouch 1
-    $inst setDoNotTouch 1
-    [$iterm getNet] setDoNotTouch 1
-    incr ::eco_delays
-  }
-}
 delay_ahead [expr {$lead >= 0 ? "clock_register_root/A" : "tile_trunk_root/A"}] [expr {abs($lead)}]
 foreach pair [dict keys $pairs] count $pair_delays {
   delay_ahead $pair/A $count
