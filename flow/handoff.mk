@@ -147,7 +147,8 @@ handoff-files: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TILE_VIEWS)
 
 # read-back check
 # Every LEF, Liberty model and netlist of both levels in one session, then the top's model at
-# each corner against the flat timing of its ports. Every part runs, and the check fails at
+# each corner against the flat timing of its ports, then the top's pins reached from outside
+# its abstract by a router (scripts/pin_access.tcl). Every part runs, and the check fails at
 # the end if any did.
 HANDOFF_TOLERANCE_PS ?= 3.0
 HANDOFF_CHECK = $(HANDOFF_VIEWS)/check
@@ -161,7 +162,13 @@ handoff-check:
 	    > $(HANDOFF_CHECK)/$$part.log 2>&1 || status=1; \
 	  grep -E "^(ok|FAIL|note|handoff check)" $(HANDOFF_CHECK)/$$part.log \
 	    || { echo "FAIL handoff check $$part: no result, see $(HANDOFF_CHECK)/$$part.log"; status=1; }; \
-	done; exit $$status
+	done; \
+	WORK=$(HANDOFF_CHECK)/access TOP_LEF=$(HANDOFF)/ppg_top/ppg_top.lef TOP_OUTLINE=$(HANDOFF)/ppg_top/ppg_top.outline \
+	  taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/pin_access.tcl \
+	  > $(HANDOFF_CHECK)/access.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|pins:)" $(HANDOFF_CHECK)/access.log \
+	  || { echo "FAIL handoff check access: no result, see $(HANDOFF_CHECK)/access.log"; status=1; }; \
+	exit $$status
 
 # port margins for the Integration document
 # The worst setup and hold slack of each port group at each corner, timed with sign-off's own

@@ -2,6 +2,7 @@ set out $::env(OUT)
 
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
@@ -63,14 +64,56 @@ foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
   }
 }
 
+# signal pins, relative to the die's corner
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [$bterm getNet] [$box getTechLayer] [expr {[$box xMin] - [$die xMin]}] \
+        [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+    }
+  }
+}
+
+# cut-outs
+# A router spaces its wires from an obstruction as from wide metal, which on M4 to M7 needs
+# 72 nm against 24 or 32 nm between minimum wires. Each signal pin is cut out of its own layer
+# with that spacing around it.
+set cutouts {}
+foreach pin $pins {
+  lassign $pin net layer x0 y0 x1 y1
+  set spacing [$layer getSpacing]
+  if {[$layer hasV55SpacingRules]} {
+    set spacing [expr {max($spacing, [$layer findV55Spacing [expr {10 * $dbu}] [expr {10 * $dbu}]])}]
+  }
+  dict lappend cutouts [$layer getName] [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] \
+    [expr {$y1 + $spacing}]]
+}
+
 # obstructions
 # M1 to M9 are the top's over its outline. The notches stay open on every layer for the TX
-# control blocks, and M8 and M9 hold the top's supply straps, which carry no signal.
+# control blocks, and M8 and M9 hold the top's supply straps, which carry no signal. A wire
+# that lands on a pin runs on in line with it, since the kit's shapes must be rectangles, so
+# it keeps the pin's own spacing to the top's metal. The ring that a cut-out leaves around a
+# pin is narrower than a wire with its spacings to the pin and to the obstruction, so the
+# chip can put no other metal there.
 set covered "\n  OBS\n"
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  append covered "    LAYER $layer ;\n"
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set region [odb::newSetFromRect 0 0 0 0]
   foreach box $boxes {
-    append covered [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $box { expr {$value / double($dbu)} }]]
+    set region [odb::orSet $region [odb::newSetFromRect {*}$box]]
+  }
+  if {[dict exists $cutouts $name]} {
+    foreach cutout [dict get $cutouts $name] {
+      set region [odb::subtractSet $region [odb::newSetFromRect {*}$cutout]]
+    }
+  }
+  append covered "    LAYER $name ;\n"
+  foreach rect [odb::getRectangles $region] {
+    if {[$rect dx] == 0 || [$rect dy] == 0} continue
+    append covered [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}[lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+      expr {$value / double($dbu)} }]]
   }
 }
 append covered "  END\n"
