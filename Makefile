@@ -26,7 +26,7 @@ $(STAMPS)/%.sha:
 
 include $(sort $(wildcard flow/*.mk))
 
-.PHONY: all model model-check bench bench-tile bench-top xcheck early early-tile early-top ci signoff signoff-levels signoff-tile \
+.PHONY: all model model-check bench bench-tile bench-top xcheck early early-tile early-top ci signoff signoff-builds signoff-levels signoff-tile \
   signoff-top scan-shift scan-shift-tile scan-shift-top signoff-tile-eco signoff-top-eco scan-shift-top-eco clean
 
 all: tile-place top-place
@@ -80,13 +80,17 @@ ci: model-check bench xcheck stream-case bcast-probe-case tile-gpl tile-check ea
 # Both levels to GDS, the command on each level beside the scan shift through every chain,
 # then the project's own checks, which read sign-off's netlists and parasitics. Every part
 # runs even when an earlier one misses, and make fails at the end if any did.
-# Release 1.1 is the ECO of the routed tile inside release 1.0's top, so both releases are
-# built and signed off in the same run.
+# Release 1.1 is the ECO of the routed tile inside the reference commit's top, so both
+# releases are built and signed off in the same run, and the reference top is built beside
+# them on cores of its own.
 signoff:
-	$(MAKE) tile top
-	$(MAKE) eco-tile eco-views top-eco-gds
+	$(MAKE) -j 2 signoff-builds top-reference
 	@status=0; $(MAKE) -k -j 2 signoff-levels scan-shift || status=1; \
 	  $(MAKE) checks || status=1; $(MAKE) checks-eco || status=1; exit $$status
+
+signoff-builds:
+	$(MAKE) tile top
+	$(MAKE) eco-tile eco-views top-eco-gds
 
 # The top's run reads the tile's report, so the levels run in turn.
 signoff-levels:
@@ -109,7 +113,7 @@ scan-shift-top: $(TOP_OUT)/6_final.odb $(TILE_BUILD)/6_final.odb
 signoff-tile-eco: $(ECO_TILE)/6_final.gds eco-source
 	signoff run signoff/ppg_tile_eco.toml --out build/signoff/ppg_tile_eco
 
-signoff-top-eco: $(TOP_ECO)/6_final.gds eco-views eco-source
+signoff-top-eco: $(TOP_ECO)/6_final.gds eco-views eco-source top-reference
 	signoff run signoff/ppg_top_eco.toml --out build/signoff/ppg_top_eco
 
 scan-shift-top-eco: $(TOP_OUT)/6_final.odb $(ECO_TILE)/6_final.odb

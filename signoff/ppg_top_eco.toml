@@ -2,24 +2,27 @@ include = ["signoff/ppg_top.limits.toml", "signoff/ppg_top.sources.toml"]
 design = "build/eco/ppg_top.json"
 patience = 3
 
-# The top's database is release 1.0's, and its GDS is streamed again with the ECO tile's. The
-# tile's build and its views are variables, so that a partial run can read release 1.0's tile.
+# The top is the top of the commit that flow/reference.mk names, with the credit ports on the
+# notches' east walls, and its GDS is streamed again with the ECO tile's. The top's and the
+# tile's builds are variables, so that a partial run can read another build.
 [vars]
+top_build = "build/ppg_top"
+top_reference = "build/reference/build/ppg_top"
 tile_build = "build/ppg_tile_eco"
 tile_views = "build/ppg_tile_eco/views"
 tile_report = "build/signoff/ppg_tile_eco/report.json"
 
 [files]
-synth = "build/ppg_top/1_synth.v"
-odb = "build/ppg_top/6_final.odb"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
 gds = "build/ppg_top_eco/6_final.gds"
 
-# The start is release 1.0's DEF, which the top's last stage wrote with its database: the
-# check refuses a start whose file equals files.odb.
+# The start is the reference commit's own top, rebuilt from an archive of that commit in a
+# folder of its own.
 [frozen]
-start = "build/ppg_top/6_final.def"
+start = "$top_reference/6_final.def"
 keep = ["netlist", "placement", "pins", "outline"]
-reason = "release 1.1 changes the tile alone, and the top keeps release 1.0's netlist, placement, pins and outline"
+reason = "release 1.1 changes the tile alone, and the top keeps the netlist, placement, pins and outline of the reference commit's own build"
 
 [[mode]]
 name = "func"
