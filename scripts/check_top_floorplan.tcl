@@ -446,7 +446,7 @@ proc landing {box east ceiling} {
   set grid [$::block findTrackGrid $layer]
   lassign [$grid getGridPatternY 0] origin count pitch
   set track [expr {([$box yMin] + [$box yMax]) / 2}]
-  expr {[$box xMin] == $east && [$box dy] == [$layer getWidth] && ($track - $origin) % $pitch == 0
+  expr {[$box xMin] == $east && [$box getDY] == [$layer getWidth] && ($track - $origin) % $pitch == 0
         && $track + $half + $spacing <= $ceiling}
 }
 set pins_in_notch {}
