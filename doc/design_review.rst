@@ -99,12 +99,13 @@ case held for the plan and is fixed in the design as specified, except DR-6, whi
        rows.
      - medium
      - Rectilinear top outline with the notches open to the south edge, credit pins on each notch's
-       inner north edge, and a band of rows for the port buffers.
+       east wall, and a band of rows for the port buffers.
      - floorplan check ``make tile-check`` (the tile's L outline, no cells or wires in the notch,
        ``serdes_credit`` on the notch's inner north edge), sign-off electrical check at the top (a
        buffer on every port), and the top's floorplan check ``make top-check`` (the outline with its
        eight notches open to the south edge, nothing of the block in a notch, ``serdes_credit_N`` on
-       notch N's ceiling, part of ``make checks``).
+       notch N's east wall, part of ``make checks``), and ``make handoff-check``, which routes a wire
+       from inside each notch to its credit pin under the hand-off abstract.
    * - R2-1
      - A reset of ``clk_core`` alone in the middle of a template write cleared the host-side framing,
        so the rest of the request was decoded as a new header (template data taken as a command), and a

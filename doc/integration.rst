@@ -5,19 +5,21 @@ Organdy-PPG is delivered as the hardened block ``ppg_top``, which contains the e
 (``ppg_tile``, instances ``u_tile_0`` to ``u_tile_7``, all R0), the two template SRAMs, the host port
 and the broadcast. The chip places it as one block with its SerDes TX control blocks in the eight
 notches of its south edge. Port behaviour, packets and registers are given in the Interface document,
-and the derivation of the budgets in the Specification. Most figures below are those of run 24, the
-build of release 1.0 from a clean checkout, and each figure names the run it comes from.
+and the derivation of the budgets in the Specification. The block described here is the top of commit
+8de9f13 with release 1.0's tile, laid out by runs 29 and 30, and each figure names the run it comes from.
+Release 1.0's own top (commit 2396db4) puts the credit pins where the chip cannot reach them, and its
+views must not be used.
 
 Release 1.1 changes the tile alone. It adds symbol error insertion (``ERROR_INSERT``, the Interface
 document's section Error insertion) as a functional ECO of release 1.0's routed tile, which keeps
-the tile's outline, pins and unchanged logic. The top's database is release 1.0's, and its GDS is
-streamed again with the ECO tile. What release 1.1 changes for the chip is given in `Release 1.1`_
-below. Everything else in this document holds for both releases.
+the tile's outline, pins and unchanged logic. The top's database is the one described here, and its
+GDS is streamed again with the ECO tile. What release 1.1 changes for the chip is given in
+`Release 1.1`_ below. Everything else in this document holds for both releases.
 
 Placement and outline
 ---------------------
 
-The block is 980.208 x 130.14 um and rectilinear (run 24). Its north edge faces the chip's core and
+The block is 980.208 x 130.14 um and rectilinear (run 30). Its north edge faces the chip's core and
 host logic, and its south edge faces the SerDes lanes. Eight notches, each 34.56 um wide and
 38.656 um high, are cut up from the south edge, one under the south-east corner of each tile. The
 east and west edges carry no pins. The exact outline is in ``ppg_top.outline`` of the hand-off.
@@ -33,8 +35,8 @@ notch  x (um)                    notch  x (um)                    notch  x (um)
 Pins
 ----
 
-Signal pins are on M5 on the north and south edges, and on M7 at the notch ceilings. The positions
-below are in um from the block's origin and are read from its abstract (run 24).
+Signal pins are on M5 on the north and south edges, and on M6 on the notches' east walls. The
+positions below are in um from the block's origin and are read from its abstract (run 30).
 
 ============================================= ========== ===== ======================================
 pins                                          edge       layer x (um)
@@ -48,14 +50,16 @@ pins                                          edge       layer x (um)
                                                                tile or the centre column
 ``serdes_data_N[199:0]``                      south      M5    under tile N, west of notch N
                                                                (``serdes_data_0``: 10.3 to 75.8)
-``serdes_credit_N``                           notch N    M7    east end of the notch's ceiling
-                                              ceiling          (``serdes_credit_0``: 112.376 to
-                                                               112.936, y 38.656 to 39.156)
+``serdes_credit_N``                           notch N    M6    on the wall at the notch's east end,
+                                              east wall        0.5 um deep (``serdes_credit_0``: x
+                                                               112.428 to 112.928, y 37.632 to 37.664)
 ============================================= ========== ===== ======================================
 
-Each ``serdes_credit_N`` pin overlaps its notch by only 52 nm at the notch's north-east corner,
-since it lies in line with the tile's own one-track credit pin. The TX control block's wire must
-therefore rise on M7 against the notch's east wall.
+Each ``serdes_credit_N`` pin is one M6 track high on notch N's east wall, 1 um under the ceiling, and
+reaches 0.5 um into the block. The kit's shapes must be rectangles, so the TX control block's wire
+meets it running east on the pin's own track. ``make handoff-check`` places the block from its
+abstract and routes a wire from inside each notch to its credit pin, and from beyond the outline to
+every other signal pin, with no violation.
 
 Each tile's ``tile_id`` is tied inside the top to its placement's number, so the chip has no tile
 configuration pins to tie. The tiles' other pins are internal to the block.
@@ -66,8 +70,10 @@ TX control blocks
 The TX control block of lane N is placed in notch N. The notch is open on every layer from M1 to M9
 and contains no shape of the block, so the chip may place and route the TX control block's own cells
 and wires there freely. The chip may not route over the block anywhere else, on any layer: the
-abstract obstructs M1 to M9 over the whole outline outside the notches. ``serdes_data_N`` is reached
-from below the south edge, west of the notch.
+abstract obstructs M1 to M9 over the whole outline outside the notches, but for a cut-out around each
+signal pin on the pin's layer, 72 nm wider than the pin on every side (the spacing that a router keeps
+from an obstruction). The ring that a cut-out leaves is too narrow for any other wire of the chip.
+``serdes_data_N`` is reached from below the south edge, west of the notch.
 
 Power and bumps
 ---------------
@@ -83,24 +89,24 @@ Clocks
 ------
 
 ``clk_core`` and ``clk_host`` each enter at one pin. The insertion delay from the pin to the registers
-is given at each corner below (run 24), as the mean over the top's registers and as the earliest and
+is given at each corner below (run 30), as the mean over the top's registers and as the earliest and
 latest register of both levels. The top's tree drives each tile's clock pin early by the tile's own
 insertion delay.
 
 ============ ====== =============== =============== ===============
 clock        corner mean (ps)       earliest (ps)   latest (ps)
 ============ ====== =============== =============== ===============
-``clk_core`` SS     466.2           442.4           533.0
-``clk_core`` TT     381.5           357.7           433.4
-``clk_core`` FF     336.2           312.5           381.2
-``clk_host`` SS     91.1            86.4            95.6
-``clk_host`` TT     69.9            65.3            74.3
-``clk_host`` FF     58.6            53.8            63.0
+``clk_core`` SS     434.7           412.6           501.3
+``clk_core`` TT     346.9           325.7           404.2
+``clk_core`` FF     299.6           278.9           352.2
+``clk_host`` SS     86.7            82.5            91.5
+``clk_host`` TT     66.4            62.2            70.7
+``clk_host`` FF     55.8            51.4            60.0
 ============ ====== =============== =============== ===============
 
 The port budgets below count from the mean arrival at the top's registers. The chip must therefore
 clock the registers that launch and capture the block's port signals one mean insertion delay after
-the edge at the block's clock pin. The worst port slacks of sign-off (run 24) bound how far those
+the edge at the block's clock pin. The worst port slacks of sign-off (run 30) bound how far those
 registers may stray from that time: a chip register that is late by ``s`` takes ``s`` from the block's
 input setup slack and from its output hold slack, and one that is early takes it from the input hold
 and output setup slack.
@@ -108,10 +114,10 @@ and output setup slack.
 ================================== ===================== ===================== ==============================
 ports                              late by at most (ps)  early by at most (ps) bound by
 ================================== ===================== ===================== ==============================
-``serdes_credit_N``                111.8                 35.4                  setup at SS, hold at FF
-``serdes_data_N``                  86.5                  110.5                 hold at FF, setup at SS
-``host_in_*``, ``host_out_ready``  418.1                 21.0                  setup at SS, hold at FF
-``host_in_ready``, ``host_out_*``  84.2                  703.9                 hold at FF, setup at SS
+``serdes_credit_N``                114.2                 18.3                  setup at SS, hold at FF
+``serdes_data_N``                  93.1                  107.4                 hold at FF, setup at SS
+``host_in_*``, ``host_out_ready``  417.5                 18.6                  setup at SS, hold at FF
+``host_in_ready``, ``host_out_*``  87.7                  688.9                 hold at FF, setup at SS
 ================================== ===================== ===================== ==============================
 
 Each figure is the worst over the group's ports at SS, TT and FF, and every group is bound by setup at
@@ -119,7 +125,7 @@ SS and hold at FF. ``make port-margins`` times each corner with sign-off's own c
 extraction of the ``func`` mode and prints these figures. The hand-off's lists of port slack
 (``ppg_top_<corner>.ports``) count from the edge at the clock pin instead of the mean arrival. They
 therefore differ from these figures by the insertion delay of the register that stands for the mean,
-taken late for setup and early for hold (512 and 415 ps for ``clk_core`` at SS).
+taken late for setup and early for hold (475 and 411 ps for ``clk_core`` at SS).
 
 The two clocks are asynchronous to each other, and the chip needs no skew between them.
 
@@ -161,7 +167,7 @@ Scan
 ----
 
 The block has 36 scan chains of the kit's SDFH flops, each within one clock domain. The flops have
-only an inverted output, so some chains invert. The lengths below are those of run 24, in which the
+only an inverted output, so some chains invert. The lengths below are those of run 30, in which the
 shift through every chain passed.
 
 ============= ======================= ========== ============ ==============
@@ -189,29 +195,29 @@ an estimate from their abstract model.
 ============================================= ========================
 workload                                      power
 ============================================= ========================
-tile, power virus                             33.7 mW (run 18)
+tile, power virus                             33.7 mW (run 29)
 tile, sustained PRBS31                        28.7 mW (layout of run 07)
-top with eight tiles, power virus             324.6 mW (run 24)
+top with eight tiles, power virus             324.0 mW (run 30)
 ============================================= ========================
 
 The static drop at each tile placement is the top's drop at the tile's pins plus the tile's own drop,
-at 1.25 times virus power, against the limit of 3.0% (run 24).
+at 1.25 times virus power, against the limit of 3.0% (run 30).
 
 ============ ============== ============== ============== ==============
 placement    VDD top (%)    VDD sum (%)    VSS top (%)    VSS sum (%)
 ============ ============== ============== ============== ==============
 ``u_tile_0`` 1.279          1.933          1.095          1.643
-``u_tile_1`` 1.066          1.667          1.254          1.842
-``u_tile_2`` 1.063          1.663          1.171          1.738
-``u_tile_3`` 1.627          2.369          1.095          1.643
+``u_tile_1`` 1.065          1.666          1.253          1.841
+``u_tile_2`` 1.063          1.663          1.170          1.738
+``u_tile_3`` 1.626          2.367          1.095          1.643
 ``u_tile_4`` 1.214          1.852          1.084          1.630
-``u_tile_5`` 1.505          2.216          1.143          1.703
+``u_tile_5`` 1.502          2.212          1.142          1.702
 ``u_tile_6`` 1.365          2.041          1.236          1.820
 ``u_tile_7`` 1.352          2.024          0.889          1.386
 ============ ============== ============== ============== ==============
 
-The tile's own drop is 0.268% on VDD and 0.220% on VSS at virus power (run 18). The worst placement
-is ``u_tile_3`` on VDD, 2.369% (run 24, ``make ir-map`` in ``make handoff``).
+The tile's own drop is 0.268% on VDD and 0.220% on VSS at virus power (run 29). The worst placement
+is ``u_tile_3`` on VDD, 2.367% (run 30, ``make ir-map`` in ``make handoff``).
 
 Hand-off
 --------
@@ -242,9 +248,9 @@ virus activity                  SAIF of the tile's netlist over the virus window
 Release 1.1
 -----------
 
-Release 1.1 is not signed off yet, and its hand-off has not been made. The ECO's first pass (run 25)
-has no final layout, so the figures of this document are release 1.0's. What the chip will see
-change is the following.
+Release 1.1 is not signed off yet, and its hand-off has not been made. The ECO has no final layout,
+so the figures of this document are those of release 1.0's tile in the current top. What the chip
+will see change is the following.
 
 - The tile's GDS, netlists, SPEF and timing views are the ECO tile's. Its outline, pins and pin
   order are release 1.0's, which sign-off's ``[frozen]`` check holds.
@@ -282,15 +288,15 @@ clock-to-output arcs at the earliest arrival are in a second library per corner,
 with ``read_liberty -min``. The top's models are written on the input edges that the sign-off drivers
 give (a BUFx4 over the port's wire), without the outputs' 4 fF loads, which the chip's own timing adds.
 Timed in a design of one instance and read that way, they agree with the flat timing of the top's
-ports within 2.4, 1.9 and 1.5 ps at SS, TT and FF (``make handoff-check`` on the hand-off of run 24,
+ports within 2.4, 1.6 and 1.2 ps at SS, TT and FF (``make handoff-check`` on the hand-off of run 30,
 tolerance 3 ps). Six ports are not compared: the two clock pins, which carry the insertion delays,
 ``scan_en`` and ``test_mode``, which case analysis holds, and the two resets, whose one-period bound
-the model writer turns into checks against a clock edge. The resets' bound stays with the SDC. The tile's models (run 18) carry
+the model writer turns into checks against a clock edge. The resets' bound stays with the SDC. The tile's models (run 29) carry
 each output's load twice in their clock-to-output arcs (5 to 9 ps late at SS), which the top's timing
 takes as pessimistic for setup. The models also list VDD and VSS as plain inputs.
 
 Not checked: capture at speed with ``test_mode`` at 1 and ``scan_en`` at 0, which no mode times; the
-drop under a bump map other than the grid above; the chip's own routing at the notch corners. Sign-off's
+drop under a bump map other than the grid above. Sign-off's
 DRC runs the kit's deck on a random draw of windows (278 of the top's 1,386 and 36 of the tile's 121
 in each draw; two more draws of the top and three of the tile passed on the same layout), so windows
 that no draw reached were not checked, and markers of the rules that stock blocks break too are not

@@ -397,11 +397,14 @@ output port buffers. The host port and the clocks enter on the north edge at the
 
 ``serdes_data_N`` leaves the south edge directly under tile N. The top's outline is rectilinear, since
 each tile's notch continues down through the buffer band to the south edge. The chip can then place
-each TX control block there, and ``serdes_credit_N`` sits on that notch's inner north edge, on M7 at its
-east end, over the corner where the tile's own credit pin is met from the channel. The kit allows only
-rectangular M6 shapes, so the top's wire must run on in line with the tile's one-track pin. The tiles
-therefore stand a whole number of M6 pitches above the origin (4.096 um, just above the band), which
-puts the pin on one of the top's M6 tracks. The top
+each TX control block there. ``serdes_credit_N`` sits on that notch's east wall, its other inner edge,
+on one M6 track about 1 um under the ceiling, and reaches 0.5 um into the channel. A pin on the
+ceiling cannot be met from both sides: the tile takes M1 to M6 above it, the top's M7 tracks run
+north, and the kit allows only rectangular shapes, so a wire meets a pin only in line with it. On the
+wall the TX control block's wire runs east on the pin's track, and the top's runs on east to the port
+buffer, whose output meets the tile's one-track M6 credit pin from the channel. The tiles stand a whole
+number of M6 pitches above the origin (4.096 um, just above the band), which puts the tile's pin on
+one of the top's M6 tracks. The top
 is as wide as eight tiles, the channels and the centre column, and as high as a tile with the strip
 and the band. It routes signals on M1 to M7, and M8 and M9 carry power only.
 

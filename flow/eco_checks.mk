@@ -1,4 +1,4 @@
-# release 1.1: the project's own checks on the ECO tile inside release 1.0's top
+# release 1.1: the project's own checks on the ECO tile inside the top
 # Release 1.0's checks run unchanged on the ECO's sign-off folders, in a folder of their own.
 # The boundary check reads the ECO tile's early libraries as well, and the clock arrival
 # check compares the ECO tile's sinks with release 1.0's.

@@ -1,6 +1,6 @@
 # release 1.1: views of the ECO tile, and the top streamed with it
-# The top keeps release 1.0's database. Its views of the tile and its GDS come from the ECO
-# tile's build folder, which ECO_TILE_BUILD names.
+# The top keeps its own database. Its views of the tile and its GDS come from the ECO tile's
+# build folder, which ECO_TILE_BUILD names.
 ECO_TILE_BUILD ?= build/ppg_tile_eco
 ECO_TILE_VIEWS ?= $(ECO_TILE_BUILD)/views
 ECO_VIEW_SDC ?= constraints/ppg_tile_flow.sdc
@@ -10,14 +10,14 @@ ECO_THREADS ?= 4
 # the specification's bound on the edge at each tile input, at SS, in ps
 ECO_PIN_TRANSITION ?= 40
 # the edge at the tiles' clock pins, in ps, as the top's tree gives it at each corner (17.0 to
-# 18.2 ps at SS, 13.0 to 13.9 at TT and 11.6 to 12.5 at FF over the eight tiles of the top,
-# which release 1.1 keeps)
+# 18.2 ps at SS, 13.0 to 13.9 at TT and 11.6 to 12.5 at FF over the eight tiles of release
+# 1.0's top; not measured on the current top)
 ECO_CLOCK_TRANSITION_ss ?= 18
 ECO_CLOCK_TRANSITION_tt ?= 14
 ECO_CLOCK_TRANSITION_ff ?= 12
 
-# release 1.0's top, as flow/ppg_top.mk names it since this file is read ahead of it, and
-# the top's folder for release 1.1
+# the top, as flow/ppg_top.mk names it since this file is read ahead of it, and the top's
+# folder for release 1.1
 TOP_OUT ?= build/ppg_top
 TOP_ECO ?= build/ppg_top_eco
 
@@ -57,8 +57,8 @@ $(foreach corner,$(ECO_VIEW_CORNERS),$(eval $(call eco_view_rule,$(corner))))
 endif
 
 # top GDS with the ECO tile
-# The top's DEF is release 1.0's, copied, and streamed by flow/stream.mk's own rule with the
-# ECO tile's GDS and abstract in place of release 1.0's.
+# The top's DEF is copied and streamed by flow/stream.mk's own rule with the ECO tile's GDS
+# and abstract in place of release 1.0's.
 top-eco-gds: $(TOP_ECO)/6_final.gds
 
 ifneq ($(TOP_OUT),$(TOP_ECO))

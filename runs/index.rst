@@ -5,11 +5,14 @@ One row for each run that decided something. WNS, TNS and hold are at SS (hold a
 has a fast corner), in ps. Overflow is the global router's, DRC the detailed router's count. Runs 06
 and 07 are the tile's sign-off runs, which gave SIGNOFF PASS; run 08 is the top's first full sign-off,
 run 09 the top's first SIGNOFF PASS, and run 10 the layout that ``make signoff`` rebuilt exactly from a
-clean checkout in run 13. Run 24, release 1.0, gives the figures of the README, and repeated run 23
-to the last digit. The drop at each tile placement is tabled for run 17 in ``17_placement_ir.rst``
-and for run 24 in ``24_placement_ir.rst``. Runs 25 and 26 are the first passes of release 1.1's ECO
+clean checkout in run 13. Run 24 is release 1.0, and repeated run 23 to the last digit. The drop at
+each tile placement is tabled for run 17 in ``17_placement_ir.rst``, for run 24 in
+``24_placement_ir.rst`` and for run 30 in ``30_placement_ir.rst``. Runs 25 and 26 are the first passes of release 1.1's ECO
 of the tile (run 25's figures are the flow's extraction after routing, run 26's are at repair, before
-routing). A run without a commit ran on changes that were not committed as they stood.
+routing). Run 29 laid the top out again with the credit ports on the notches' east walls and missed
+the skew through the hierarchy in ``make checks``; run 30, its ECO stage again on a measured delay
+step, gives the README's figures for the top (the tile's are run 29's, equal to run 24's). A run
+without a commit ran on changes that were not committed as they stood.
 
 === ======================================== ======= ====== ===== ====== ======== ==== ======== ====== ==================================
 run level and stage                          commit  WNS    TNS   hold   overflow DRC  area um2 cells  record
@@ -42,4 +45,7 @@ run level and stage                          commit  WNS    TNS   hold   overflo
 26  tile ECO, clock chain, route stopped     none    +25.1  0     +15.0           2852 5,198    36,020 ``25_tile_eco.rst``
 27  both, release 1.0 record, 1.1 checks     bc2ed90 +11.6  0     +9.4   0        0    3,438    23,271 ``25_tile_eco.rst``
 28  tile ECO, registered mask, routed        f6be058 -85.4  -1283 +10.3  0        0    5,225    36,193 ``25_tile_eco.rst``
+29  tile ECO again, stage records           bd4e714 -85.3  -1150 +15.0  0        0                    ``29_credit_pins.rst``
+29  both, credit pins on notch walls, fail   7959b87 +6.3   0     +9.9   0        0    3,454    23,412 ``29_credit_pins.rst``
+30  top, balance on a measured step, pass    8de9f13 +6.1   0     +10.0  0        0    3,451    23,376 ``29_credit_pins.rst``
 === ======================================== ======= ====== ===== ====== ======== ==== ======== ====== ==================================

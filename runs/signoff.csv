@@ -23,17 +23,17 @@ ppg_top,bench_bcast_latency_spread_cycles,0
 ppg_top,bench_symbols_per_credit,20
 ppg_top,bench_virus_end_ns,2904
 ppg_top,bench_virus_start_ns,1212
-ppg_top,cell_area_um2,3437.89
+ppg_top,cell_area_um2,3451.41
 ppg_top,core_area_um2,127035
 ppg_top,die_area_um2,127564
 ppg_top,excepted_endpoints,604
 ppg_top,exceptions,13
-ppg_top,hold_slack_ns,0.009421
+ppg_top,hold_slack_ns,0.009986
 ppg_top,lane_line_rate_gbps,212.497
 ppg_top,max_delays_ns,0.8889
 ppg_top,period_ns,0.8889
-ppg_top,power_mw,324.558
-ppg_top,setup_slack_ns,0.011584
+ppg_top,power_mw,323.953
+ppg_top,setup_slack_ns,0.006093
 ppg_top,synth_cells,13480
 ppg_top,timed_endpoints,19246
-ppg_top,wire_length_um,437919
+ppg_top,wire_length_um,435932
